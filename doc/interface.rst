@@ -1,0 +1,505 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst : LDPC codec ports, registers and protocols
+   ----------------------------------------------------------------------------
+
+====================
+LDPC Codec Interface
+====================
+
+-----------
+1. Overview
+-----------
+
+The block ``ldpc_codec`` has four streaming interfaces and one APB port. The
+decoder takes soft input from the flash side (south edge) and returns decoded
+data to the host side (north edge). The encoder takes data from the host side
+and returns the codeword to the flash side. The APB port (east edge) reaches
+the register file, the LLR tables and the generator memory. Every stream runs
+on ``clk`` at 1.0 GHz and the APB port on ``pclk`` at 100 MHz, asynchronous to
+``clk``. The top-level parameter ``LANES`` (128 or 64) changes no port or
+register.
+
+The codes, the decoder arithmetic and the schedule are specified in the LDPC
+Codec Block Specification, which this document cites by section.
+
+--------
+2. Ports
+--------
+
+Every input and output is registered inside the block, and no combinational
+path joins two ports. Budgets are external delays relative to the mean clock
+arrival at the block's registers. The ports of each interface are listed
+below.
+
+2.1 Clock, reset and test (west)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock, reset and test ports are listed below.
+
+=============  ===  =====  =========  ==========  ===============================================
+Port           Dir  Width  Clock      Budget      Meaning
+=============  ===  =====  =========  ==========  ===============================================
+``clk``        in   1                             core clock, 1.0 GHz (10 ns in shift)
+``rst_n``      in   1      async      1 ns        core reset, active low
+``scan_en``    in   1      clk, pclk  3 ns shift  scan enable, 0 in func
+``test_mode``  in   1      clk, pclk  3 ns shift  test mode, 0 in func
+``scan_in``    in   16     clk, pclk  3 ns shift  scan chain inputs, chains 0 to 14 on ``clk``,
+                                                  chain 15 on ``pclk``
+``scan_out``   out  16     clk, pclk  3 ns shift  scan chain outputs, tied to 0 before scan
+                                                  insertion
+=============  ===  =====  =========  ==========  ===============================================
+
+2.2 Soft input (south)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The soft-input ports are listed below.
+
+==============  ===  =====  =====  ======  ===========================================================
+Port            Dir  Width  Clock  Budget  Meaning
+==============  ===  =====  =====  ======  ===========================================================
+``soft_valid``  in   1      clk    400 ps  a beat is offered
+``soft_ready``  out  1      clk    400 ps  the block can take a beat
+``soft_data``   in   384    clk    400 ps  on beat j, the 3-bit read-level index of code bit 128j + b
+                                           at bits [3b + 2 : 3b]
+``soft_rate``   in   2      clk    400 ps  rate code, taken with the first beat
+``soft_table``  in   2      clk    400 ps  LLR table, taken with the first beat
+``soft_tag``    in   8      clk    400 ps  tag returned in the status, taken with the first beat
+``soft_last``   in   1      clk    400 ps  last beat of the codeword
+==============  ===  =====  =====  ======  ===========================================================
+
+2.3 Decoded output (north)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoded-output ports are listed below.
+
+==============  ===  =====  =====  ======  ===========================================================
+Port            Dir  Width  Clock  Budget  Meaning
+==============  ===  =====  =====  ======  ===========================================================
+``dec_valid``   out  1      clk    500 ps  a beat is offered
+``dec_ready``   in   1      clk    500 ps  the receiver can take a beat
+``dec_data``    out  128    clk    500 ps  on beat j, hard decision of data bit 128j + b at bit b
+``dec_last``    out  1      clk    500 ps  beat 63, or the single error beat
+``dec_status``  out  16     clk    500 ps  status of the codeword (section 4.3), checked with
+                                           ``dec_last``
+==============  ===  =====  =====  ======  ===========================================================
+
+2.4 Encoder input (north)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder-input ports are listed below.
+
+=============  ===  =====  =====  ======  ===========================================================
+Port           Dir  Width  Clock  Budget  Meaning
+=============  ===  =====  =====  ======  ===========================================================
+``enc_valid``  in   1      clk    500 ps  a beat is offered
+``enc_ready``  out  1      clk    500 ps  the block can take a beat
+``enc_data``   in   128    clk    500 ps  on beat j, data bit 128j + b at bit b
+``enc_rate``   in   2      clk    500 ps  rate code, taken with the first beat
+``enc_last``   in   1      clk    500 ps  last beat of the codeword, beat 63
+=============  ===  =====  =====  ======  ===========================================================
+
+2.5 Codeword output (south)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The codeword-output ports are listed below.
+
+============  ===  =====  =====  ======  ===========================================================
+Port          Dir  Width  Clock  Budget  Meaning
+============  ===  =====  =====  ======  ===========================================================
+``cw_valid``  out  1      clk    400 ps  a beat is offered
+``cw_ready``  in   1      clk    400 ps  the receiver can take a beat
+``cw_data``   out  128    clk    400 ps  beat j < 64 is data beat j, beat 64 + i is parity block i
+``cw_last``   out  1      clk    400 ps  last beat of the codeword
+``cw_error``  out  1      clk    400 ps  the codeword was ended by an error, valid with ``cw_last``
+============  ===  =====  =====  ======  ===========================================================
+
+2.6 APB (east)
+~~~~~~~~~~~~~~
+
+The APB ports are listed below.
+
+=================  ===  =====  =====  ======  ===================================================
+Port               Dir  Width  Clock  Budget  Meaning
+=================  ===  =====  =====  ======  ===================================================
+``pclk``           in   1                     APB clock, 100 MHz (10 ns in shift)
+``presetn``        in   1      async  1 ns    APB reset, active low
+``apb_paddr``      in   12     pclk   5 ns    byte address
+``apb_psel``       in   1      pclk   5 ns    select
+``apb_penable``    in   1      pclk   5 ns    access phase
+``apb_pwrite``     in   1      pclk   5 ns    write when 1
+``apb_pwdata``     in   32     pclk   5 ns    write data
+``apb_prdata``     out  32     pclk   5 ns    read data, valid with ``apb_pready``
+``apb_pready``     out  1      pclk   5 ns    end of the access
+``apb_pslverr``    out  1      pclk   5 ns    access refused, valid with ``apb_pready``
+=================  ===  =====  =====  ======  ===================================================
+
+The resets are asynchronous, and only their arrival at the synchronizers is
+bounded, to one ``clk`` period. In shift mode every port has a budget of 3 ns
+against the 10 ns clocks. Inputs
+are taken as driven by a BUFx2_ASAP7_75t_R cell, and outputs drive 5 fF on the
+flash side (``soft_*``, ``cw_*``) and 10 fF elsewhere.
+
+------------------
+3. Stream protocol
+------------------
+
+The four streams follow one valid/ready protocol on ``clk``:
+
+* A beat is transferred at a rising edge of ``clk`` at which valid and ready
+  are both high.
+* Once a sender raises valid, it holds valid, data and sidebands unchanged until
+  the beat is transferred. The block's outputs follow this rule, and the
+  environment must follow it on the inputs.
+* A ready can be high or low in any cycle, whether or not valid is high, and
+  the receiver must not wait for valid before raising ready. A two-entry skid
+  buffer sits behind every ready that is registered.
+* While valid is low the outputs hold their last values, which carry no
+  meaning.
+* No port takes a transfer while the logic behind it is in reset, so every
+  ready of the block is low then.
+
+Codewords leave each datapath in the order in which they arrived. The decoder
+and the encoder are independent, and traffic on one never delays the other.
+
+-------------------------
+4. Soft input and decoder
+-------------------------
+
+4.1 Framing
+~~~~~~~~~~~
+
+A codeword of rate code r arrives as N beats, where N is 70, 72 or 74 for rate
+codes 0, 1 and 2. Beat j carries block-column j in natural bit order, data
+block-columns first. ``soft_rate``, ``soft_table`` and ``soft_tag`` are taken
+with the first beat, and their values on later beats are ignored.
+``soft_last`` marks beat N - 1.
+
+The decoded codeword leaves as 64 beats, beat j holding the hard decisions of
+data block-column j in natural bit order, with ``dec_last`` on beat 63.
+``dec_status`` is the same on every beat of a codeword and is checked on the
+beat with ``dec_last``. The decoded data and status of every codeword are those
+of the reference model for the same soft data, table contents, NORM and
+MAX_ITER.
+
+4.2 Configuration of a codeword
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A codeword uses the LLR table selected by ``soft_table`` with the contents in
+force, and the NORM and MAX_ITER values in force, in the cycle its first beat is
+accepted. Later register writes never change a codeword in flight. Section 8
+gives the outcome when a write and a first beat come close together.
+
+4.3 Status
+~~~~~~~~~~
+
+The status word has the fields below.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+[15]     success     1 when decoding ended on a clean verify pass
+[14:10]  iterations  iterations run, 1 to 31, or 0 on an error beat
+[9:8]    rate        rate code taken with the first beat
+[7:0]    tag         tag taken with the first beat
+=======  ==========  ==========================================================
+
+The three outcomes of a codeword are told apart as listed below.
+
+=============================  =======  ==========  ======================================
+Outcome                        success  iterations  Data
+=============================  =======  ==========  ======================================
+decoded                        1        1 to 31     64 beats of hard decisions
+failed at MAX_ITER             0        MAX_ITER    64 beats of hard decisions as they stand
+framing or rate error          0        0           one beat of zeros
+=============================  =======  ==========  ======================================
+
+4.4 Framing and rate errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A codeword is in error in three cases:
+
+* ``soft_rate`` is 3 on its first beat.
+* ``soft_last`` is set on a beat before beat N - 1.
+* Beat N - 1 arrives without ``soft_last``. Beats are then taken and discarded
+  until the one with ``soft_last``.
+
+In each case every beat up to and including the one with ``soft_last`` is
+accepted and discarded, and then one beat is sent with ``dec_last`` 1,
+``dec_data`` 0 and ``dec_status`` {0, 0, rate, tag}. The rate field holds the
+code taken on the first beat, 3 included. DEC_ERRORS counts the error, and
+DEC_COUNT does not count it. The next beat is the first beat of a new
+codeword.
+
+4.5 Back-pressure
+~~~~~~~~~~~~~~~~~
+
+One codeword is decoded at a time. The next codeword is loaded only after the
+last beat of the one before has been sent, and until then ``soft_ready`` holds
+it back, apart from the beats that the input buffer can take. ``dec_ready`` low
+holds the output. No beat is lost or repeated under back-pressure on either
+side.
+
+---------------------------
+5. Encoder input and output
+---------------------------
+
+5.1 Framing
+~~~~~~~~~~~
+
+A codeword arrives as 64 data beats with ``enc_last`` on beat 63. ``enc_rate``
+is taken with the first beat, and its value on later beats is ignored. Each
+data beat of a codeword with a legal rate is forwarded on ``cw_*`` with
+``cw_last`` 0. The M parity beats follow, parity block i on beat 64 + i, with
+``cw_last`` 1 and ``cw_error`` 0 on the last. The codeword leaves in the same
+layout as the soft input takes it, one block-column a beat.
+
+With no back-pressure, the time from the first data beat accepted to the last
+parity beat sent is at most 900 cycles at rate code 2.
+
+5.2 Ready
+~~~~~~~~~
+
+``enc_ready`` is low in the following cases:
+
+* GEN_VALID is clear. This includes the middle of a codeword, which then holds
+  at its next beat until GEN_VALID is set again.
+* The beat with ``enc_last`` has been accepted and the codeword's last
+  ``cw_*`` beat has not yet been sent.
+* Back-pressure on ``cw_ready`` has filled the forwarding registers.
+
+5.3 Framing and rate errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An encoder codeword is in error in the cases below.
+
+===================================  ===============================  =================================
+Case                                 Forwarded on ``cw_*``            Discarded
+===================================  ===============================  =================================
+``enc_rate`` 3 on the first beat     none                             every beat up to ``enc_last``
+``enc_last`` on beat k < 63          beats 0 to k                     none
+beat 63 without ``enc_last``         beats 0 to 63                    later beats up to ``enc_last``
+===================================  ===============================  =================================
+
+After the beat with ``enc_last`` one beat is sent with ``cw_data`` 0,
+``cw_last`` 1 and ``cw_error`` 1, and no parity follows. ENC_ERRORS counts the
+error. The next beat is the first beat of a new codeword.
+
+-----------
+6. APB port
+-----------
+
+The port is an APB3 slave with 32-bit words and a 12-bit byte address. An
+access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and an access
+phase that lasts until ``apb_pready`` is high. Every access has wait states
+while its request and acknowledge cross between ``pclk`` and ``clk``, and the
+number is not fixed, so the master must wait for ``apb_pready``. A write has
+taken effect in the core when ``apb_pready`` rises. ``apb_prdata`` is 0 when
+``apb_pslverr`` is 1.
+
+An access ends with ``apb_pslverr`` 1, and changes nothing, in these cases:
+
+* an unmapped address, or ``apb_paddr[1:0]`` not 0
+* a write to ID or STATUS
+* a CTRL write with NORM outside 4 to 8 or with MAX_ITER 0
+* a write to GEN_ADDR or GEN_DATA0 to GEN_DATA3 while GEN_VALID is set or a
+  codeword is in the encoder
+* any access while the core is in reset, as seen through the synchronized
+  core-ready level, and an access pending when that level falls
+
+An LLR table write during a decoder load waits with ``apb_pready`` low until
+the load has ended, and then completes normally.
+
+------------
+7. Registers
+------------
+
+7.1 Register map
+~~~~~~~~~~~~~~~~
+
+The access types of the registers are RO (read-only), RW (read and write), WO
+(write-only, read as 0) and RC (read-only, and any write clears the whole
+register whatever its data). The registers are listed below, and every address
+not listed is unmapped.
+
+==================  ===========  ======  =================================================  ===========
+Offset              Name         Access  Fields                                             Reset
+==================  ===========  ======  =================================================  ===========
+0x000               ID           RO      [31:0] 0x4C44_5043                                 0x4C44_5043
+0x004               CTRL         RW      [3:0] NORM (4 to 8), [12:8] MAX_ITER (1 to 31)     0x0000_0A06
+0x008               GEN_CTRL     RW      [0] GEN_VALID                                      0
+0x00C               GEN_ADDR     RW      [7:0] generator word address                       0
+0x010               GEN_DATA0    WO      [31:0] bits [31:0] of the word                     0
+0x014               GEN_DATA1    WO      [31:0] bits [63:32] of the word                    0
+0x018               GEN_DATA2    WO      [31:0] bits [95:64] of the word                    0
+0x01C               GEN_DATA3    WO      [31:0] bits [127:96], writes the word              0
+0x020               STATUS       RO      [0] decoder busy, [1] encoder busy, [2] GEN_VALID  0
+0x024               DEC_ERRORS   RC      [15:0] decoder framing and rate errors             0
+0x028               ENC_ERRORS   RC      [15:0] encoder framing and rate errors             0
+0x02C               DEC_COUNT    RC      [15:0] codewords decoded, [31:16] of them failed   0
+0x030               ITER_CYCLES  RC      [15:0] longest iteration, [31:16] last iteration   0
+0x100 + 0x20t + 4x  LLR_t_x      RW      [5:0] LLR of index x in table t                    14 - 4x
+==================  ===========  ======  =================================================  ===========
+
+Bits outside the listed fields read as 0 and are ignored on writes. The reset
+values are those after a core reset. An APB reset alone changes no register.
+
+7.2 Fields
+~~~~~~~~~~
+
+CTRL. NORM is the normalization numerator of section 5 of the specification,
+and MAX_ITER the largest number of iterations. A write with an illegal value in
+either field is refused whole. A write takes effect for codewords whose first
+beat is accepted after it (section 8).
+
+GEN_CTRL. GEN_VALID tells the encoder that the generator memory is loaded. It
+can be written at any time.
+
+GEN_ADDR and GEN_DATA0 to GEN_DATA3. GEN_DATA0 to GEN_DATA2 hold their values
+until written again. A write to GEN_DATA3 writes the word {GEN_DATA3, GEN_DATA2,
+GEN_DATA1, GEN_DATA0} at GEN_ADDR and then increments GEN_ADDR, which wraps from
+255 to 0. The generator memory itself cannot be read over APB.
+
+STATUS. Decoder busy is 1 while a codeword is being loaded, decoded or sent,
+error codewords included. Encoder busy is 1 from the first beat of a codeword
+accepted until its last ``cw_*`` beat has been sent. Bit 2 mirrors GEN_VALID.
+
+DEC_ERRORS and ENC_ERRORS count error beats. DEC_COUNT counts codewords that
+ended in a decoded or failed status, and its upper half counts those that
+failed. ITER_CYCLES holds iteration lengths in ``clk`` cycles, measured as in
+section 6.6 of the specification, so each equals the reference model's beat
+count times 128 / LANES. The lower half keeps the longest since the last clear
+and the upper half the last one. Every 16-bit counter field wraps from 0xFFFF
+to 0.
+
+LLR_t_x. Entry x of table t as 6-bit two's complement. A write stores the
+6 bits as given and a read returns them, so 0x20 (-32) reads back as 0x20. The
+mapper uses -31 in place of -32. The reset values are 0x0E, 0x0A, 0x06, 0x02,
+0x3E, 0x3A, 0x36 and 0x32 for x = 0 to 7.
+
+---------------------
+8. Requests that meet
+---------------------
+
+The outcome of every pair of requests that can meet on one register, memory or
+port is listed below. Where the order is free, either outcome is correct and
+the testbench must accept both.
+
++------------------------------------------+--------------------------------------------------------------------+
+| Requests                                 | Outcome                                                            |
++==========================================+====================================================================+
+| LLR table write during a decoder load    | The write waits with ``apb_pready`` low until the beat with        |
+|                                          | ``soft_last`` of the codeword in load has been taken, and then     |
+|                                          | completes. The codeword in load uses the old contents. If the      |
+|                                          | sender stops in mid-codeword, the write waits for it.              |
++------------------------------------------+--------------------------------------------------------------------+
+| LLR table write or CTRL write, and the   | A codeword whose first beat is accepted before the setup cycle of  |
+| first beat of a codeword                 | the write uses the old value, and one whose first beat is accepted |
+|                                          | after ``apb_pready`` uses the new value. For a first beat accepted |
+|                                          | in between the order is free, and the whole codeword uses one of   |
+|                                          | the two values.                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| CTRL write while a codeword is in flight | The codeword keeps what it captured, and the write completes       |
+|                                          | without waiting.                                                   |
++------------------------------------------+--------------------------------------------------------------------+
+| Generator write (GEN_ADDR, GEN_DATA0 to  | Refused with ``apb_pslverr``. Nothing changes, GEN_ADDR and the    |
+| GEN_DATA3) while GEN_VALID is set or a   | data registers included.                                           |
+| codeword is in the encoder               |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| GEN_VALID cleared while a codeword is in | ``enc_ready`` falls, and any data beats of the codeword not yet    |
+| the encoder                              | accepted wait until GEN_VALID is set again. The accepted beats,    |
+|                                          | the multiply and the output go on. The codeword completes with the |
+|                                          | generator words unchanged, because generator writes stay refused   |
+|                                          | while it is in the encoder.                                        |
++------------------------------------------+--------------------------------------------------------------------+
+| Counter event and a clearing write in    | The order is free, so the field reads 0 or 1 afterwards.           |
+| the same cycle                           |                                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Register read while traffic runs         | Returns the value of one ``clk`` cycle between the setup cycle and |
+|                                          | ``apb_pready``.                                                    |
++------------------------------------------+--------------------------------------------------------------------+
+| Decoder and encoder traffic              | Independent. They share only the register file.                    |
++------------------------------------------+--------------------------------------------------------------------+
+
+---------
+9. Resets
+---------
+
+9.1 Core reset
+~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
+running. From the first rising edge of ``clk`` at which it is low,
+``soft_ready``, ``enc_ready``, ``dec_valid`` and ``cw_valid`` are 0. An input
+beat transferred at that edge is discarded with its codeword, and an output
+beat transferred at that edge counts as sent. Every codeword of which any beat
+was accepted before the reset is aborted. No further beat of it is sent, and no
+status or counter reports it.
+
+The reset returns every register to its reset value and clears GEN_VALID, so
+``enc_ready`` stays low after the reset until GEN_VALID is set. The generator
+memory keeps its words, but a generator write whose access was cut by the reset
+may be lost, so firmware reloads the memory before it sets GEN_VALID. A beat
+offered while ``rst_n`` is low is held and becomes the first beat of a new
+codeword after the reset.
+
+While the core is in reset, every APB access ends with ``apb_pslverr``. An
+access pending when the synchronized core-ready level falls also ends with
+``apb_pslverr``, whether or not its write had reached the core, and the
+register defaults hold afterwards in either case.
+
+9.2 APB reset
+~~~~~~~~~~~~~
+
+``presetn`` must be held low for at least four ``pclk`` cycles with ``pclk``
+running. From the first rising edge of ``pclk`` at which it is low,
+``apb_pready`` and ``apb_pslverr`` are 0. The access in progress is
+abandoned. Its write takes effect exactly once if the core had
+taken its request, and otherwise not at all, and a read has no effect. The core
+keeps running with its registers, and no stream notices the reset.
+
+9.3 Outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The control outputs ``soft_ready``, ``enc_ready``, ``dec_valid``, ``cw_valid``,
+``apb_pready`` and ``apb_pslverr`` are known from the first rising edge of
+their clock in reset, and a four-state simulation checks it. The data and
+sideband outputs (``dec_data``, ``dec_last``, ``dec_status``, ``cw_data``,
+``cw_last``, ``cw_error`` and ``apb_prdata``) come from registers without a
+reset and can be unknown until they first carry a beat or a read.
+
+9.4 Outcomes at and after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome of each reset case at the ports is listed below.
+
++------------------------------------------+--------------------------------------------------------------------+
+| Case                                     | Outcome                                                            |
++==========================================+====================================================================+
+| ``rst_n`` alone in mid-traffic           | Codewords are aborted as in section 9.1, accesses end as below,    |
+|                                          | and the registers return to their defaults.                        |
++------------------------------------------+--------------------------------------------------------------------+
+| ``rst_n`` during an APB access           | An access still pending when the synchronized core-ready level     |
+|                                          | falls ends with ``apb_pslverr``.                                   |
++------------------------------------------+--------------------------------------------------------------------+
+| Access in the first cycle after          | An access whose setup cycle begins within four ``pclk`` cycles     |
+| ``rst_n`` ends                           | after ``rst_n`` rises ends either with ``apb_pslverr`` and no      |
+|                                          | effect, or normally (the order is free). A later access completes  |
+|                                          | normally.                                                          |
++------------------------------------------+--------------------------------------------------------------------+
+| Soft or encoder beat in the first cycle  | The beat is held until ``soft_ready`` or ``enc_ready`` rises, and  |
+| after ``rst_n`` ends                     | is then taken as the first beat of a new codeword.                 |
++------------------------------------------+--------------------------------------------------------------------+
+| ``presetn`` alone in mid-traffic         | Streams and registers are unchanged.                               |
++------------------------------------------+--------------------------------------------------------------------+
+| ``presetn`` during an APB access         | The access is abandoned, and its write takes effect once or not at |
+|                                          | all.                                                               |
++------------------------------------------+--------------------------------------------------------------------+
+| Access in the first cycle after          | The access completes normally. The slave starts it once its own    |
+| ``presetn`` ends                         | reset has ended, even if the access phase has already begun, and   |
+|                                          | waits until any acknowledge from before the reset is low.          |
++------------------------------------------+--------------------------------------------------------------------+
+| Both resets together                     | The core behaves as for ``rst_n`` and the APB port as for          |
+|                                          | ``presetn``. After both end, accesses follow the ``rst_n`` rule    |
+|                                          | above.                                                             |
++------------------------------------------+--------------------------------------------------------------------+

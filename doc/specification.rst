@@ -1,0 +1,1004 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst : LDPC codec block specification
+   ----------------------------------------------------------------------------
+
+==============================
+LDPC Codec Block Specification
+==============================
+
+---------
+1. Design
+---------
+
+The block ``ldpc_codec`` encodes and decodes the quasi-cyclic LDPC codes of one
+pair of flash channels in an SSD controller. The controller carries eight
+copies, one for each pair of its sixteen channels. Each copy holds an encoder
+and a decoder, which are independent datapaths and share one register file and
+one APB port.
+
+The encoder takes 1 KB of data from the host side, forms the parity by
+circulant shift-XOR accumulation followed by a multiply with the dense
+quasi-cyclic inverse of the parity part, and sends the codeword to the flash
+side. The decoder takes the multi-read soft bits of a codeword from the flash
+side, maps them to LLRs through programmable tables, runs layered normalized
+min-sum with 4-bit messages until the syndrome is zero, and sends the data with
+a status word to the host side.
+
+The core runs on ``clk`` at 1.0 GHz in ASAP7 and the APB port on ``pclk`` at
+100 MHz, asynchronous to ``clk``. The block is implemented flat as one level
+with 14 SRAM macros and about 50,000 placed cells. A hierarchy would add
+partition budgets and abstract views without shortening the flow for a block of
+this size.
+
+The main figures of the block are listed below.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Circulant size                 128 x 128
+Data                           64 block-columns, 8192 bits (1 KB)
+Rates                          3, with 6, 8 or 10 parity block-rows
+Column weight                  4 (data), 3 (parity)
+Core clock                     ``clk``, 1.0 GHz
+APB clock                      ``pclk``, 100 MHz, asynchronous to ``clk``
+Decoder lanes (``LANES``)      128 (64 allowed after trial synthesis)
+Iteration at M = 10            at most 380 cycles (680 cycles at 64 lanes)
+Encoding at M = 10             at most 900 cycles a codeword
+SRAM macros                    14
+Placed cells                   about 50,000
+=============================  ==============================================
+
+The parameter ``LANES`` sets how many check rows the decoder updates in a
+cycle. Its legal values are 128 and 64, and both must pass the testbench.
+After the first synthesis it is set to whichever value brings the placed cell
+count nearer 50,000. Ports, registers and the outcome of every meeting of
+requests are specified in the LDPC Codec Interface document.
+
+--------
+2. Codes
+--------
+
+2.1 Rates
+~~~~~~~~~
+
+Every code has 128 x 128 circulant permutations and 64 data block-columns. The
+rate is set by the number M of parity block-rows, and each decoder layer is one
+block-row. The rate code is given on the interfaces, and code 3 is rejected.
+The three rates are listed below.
+
+=========  ==  =============  =========  =====  ===================
+Rate code  M   Block-columns  Code bits  Rate   Edges per iteration
+=========  ==  =============  =========  =====  ===================
+0          6   70             8960       0.914  274
+1          8   72             9216       0.889  280
+2          10  74             9472       0.865  286
+=========  ==  =============  =========  =====  ===================
+
+An edge is one nonzero circulant. Data block-columns have weight 4 and parity
+block-columns weight 3, so a rate has 4 x 64 + 3 x M edges.
+
+2.2 Conventions
+~~~~~~~~~~~~~~~
+
+Block-column j holds code bits 128j to 128j + 127. Data block-columns are 0 to
+63 and parity block-columns 64 to 64 + M - 1, so the code is systematic. A
+circulant of shift s in block (i, j) joins check row r of block-row i to bit
+(r + s) mod 128 of block-column j.
+
+The rotation of a 128-element vector is rot(x, t)[r] = x[(r + t) mod 128], so a
+circulant of shift s times a column x is rot(x, s). A dense circulant C with
+first row g has C[r][c] = g[(c - r) mod 128], so C x is the XOR of rot(x, t)
+over every t with g[t] = 1. The quasi-cyclic structure and its permutation
+sub-matrices are those of (FPGA Verification of a Single QC-LDPC Code for
+100 Gb/s Optical Systems without Error Floor down to BER of 10^-15, section 2).
+
+2.3 Base-matrix structure and nesting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three base matrices are nested by row splitting. The 6-row parent has two
+light rows (0 and 3) of 26 data edges and four heavy rows (1, 2, 4 and 5) of 51
+data edges. Every data block-column misses exactly two parent rows. The 8-row
+matrix splits heavy rows 1 and 2 into halves of 26 and 25 data edges, and the
+10-row matrix splits all four heavy rows. A data block-column therefore keeps
+its four circulants and their shift values at every rate, and only the
+block-row that holds each circulant changes. The split halves of a parent row
+are decoded one after the other.
+
+Each rate has its own parity part, an M x M pattern of row and column weight 3
+made of three disjoint permutations, with its own shifts. Every layer therefore
+holds 3 parity edges. The layer degrees that follow are given below.
+
+====  ==========================================  =============
+M     Layer degrees (in decoding order)           Longest layer
+====  ==========================================  =============
+6     29, 54, 54, 29, 54, 54                      54
+8     29, 29, 28, 29, 28, 29, 54, 54              54
+10    29, 29, 28, 29, 28, 29, 29, 28, 29, 28      29
+====  ==========================================  =============
+
+The position of an edge in its layer therefore needs 6 bits at M = 6 and
+M = 8. At M = 10 no layer is more than one edge shorter than the layer before
+it, which keeps the held-state stall of section 6.3 small.
+
+2.4 Girth and invertibility
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rate must be free of 4-cycles, and the shift search aims at girth 8. A
+4-cycle through block-rows a and b and block-columns j and k exists when
+s(a, j) - s(b, j) + s(b, k) - s(a, k) = 0 mod 128. The construction script
+reports the girth of each rate and records it in the generated code
+description.
+
+The parity part Hp must be invertible over GF(2). Hp is invertible exactly
+when its determinant over the ring of 128 x 128 circulants is a unit. Because
+128 is a power of two, x^128 + 1 = (x + 1)^128 over GF(2), so a circulant
+polynomial is a unit exactly when it is 1 at x = 1. At x = 1 every circulant
+permutation becomes 1 and the determinant becomes that of the block pattern,
+so Hp is invertible exactly when its block pattern is nonsingular over GF(2).
+A square pattern whose columns all have even weight is
+singular, since its rows add up to zero, which is why the parity block-columns
+have weight 3. The construction script checks the rank of each pattern and
+verifies that every block of the inverse is circulant.
+
+2.5 Generator layout
+~~~~~~~~~~~~~~~~~~~~
+
+With H = [Hd | Hp], the parity p of data d satisfies Hp p = Hd d, so
+p = G (Hd d) with G = Hp^-1. G is an M x M array of dense circulants G(i, k).
+The generator memory holds the first row of each, one 128-bit word a
+circulant, at word GEN_BASE + i M + k, with bit t of the word equal to g[t].
+The words of the three rates are placed as follows.
+
+====  ========  =====  =============
+M     GEN_BASE  Words  Address range
+====  ========  =====  =============
+6     0         36     0 to 35
+8     36        64     36 to 99
+10    100       100    100 to 199
+====  ========  =====  =============
+
+Words 200 to 255 are unused and loaded as zero. The image is loaded over APB
+at boot, as the LDPC Codec Integration Notes describe in section 5.
+
+2.6 Construction script and generated files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed construction script (``code/construct.py``) is seeded and
+deterministic. It chooses the shifts, checks girth and invertibility, orders
+the edges of each layer for the decoder, assigns posterior banks and writes the
+SystemVerilog package ``ldpc_code_pkg``, the generator image and a full code
+description in JSON. The package holds only constant functions with case
+tables, so every tool reads it, and a key outside a table returns 0. Its
+functions are listed below.
+
+=================================  ===============================================
+Function                           Returns
+=================================  ===============================================
+``rate_layers(rate)``              M
+``rate_columns(rate)``             block-columns N
+``rate_edges(rate)``               edges per iteration
+``rate_gen_base(rate)``            GEN_BASE
+``layer_start(rate, layer)``       index of the layer's first edge in the edge list
+``layer_degree(rate, layer)``      d, edges in the layer
+``layer_sign_base(rate, layer)``   check-state address of the layer's first sign word
+``edge_column(rate, index)``       block-column of an edge
+``edge_shift(rate, index)``        shift of an edge
+``column_bank(rate, column)``      posterior bank of a block-column
+``column_address(rate, column)``   posterior address of a block-column
+``data_row(rate, column, k)``      block-row of a data column's k-th circulant
+``data_shift(column, k)``          its shift, the same at every rate
+=================================  ===============================================
+
+The edge list of a rate holds the edges of layer 0 in decoding order, then
+those of layer 1, and so on. The package header names the script and the seed
+and says that the file must not be edited.
+
+----------------------
+3. Units and data flow
+----------------------
+
+Soft input enters at the south edge, is mapped to LLRs and written into the
+posterior banks. The layer loop reads a posterior block-column, rotates it
+through the shifter into lane order, updates the lanes, parks the
+variable-to-check messages in the message buffer and writes the updated
+posteriors back. Decoded bits leave through the shifter to the north edge.
+Encoder data enters at the north edge and the codeword leaves at the south
+edge. The cyclic shift network follows the QC shift networks of (A Novel Method
+of Constructing Quasi-Cyclic RS-LDPC Codes for 10GBASE-T Ethernet, sections I
+and IV), at 128 lanes.
+
+The units are listed below, one module per file, with the cell counts planned
+at 128 lanes. The counts are estimates until the first synthesis, which records
+both lane counts.
+
+====================  ==================================================================  ==========
+Unit                  Function                                                            Cells
+====================  ==================================================================  ==========
+``dec_llr_map``       soft-input register, four tables of eight 6-bit LLRs, 128 look-ups  5,000
+``dec_posterior``     two banks of three ``ldpc_sram_64x256``                             2,000
+``dec_shifter``       128-lane cyclic shift of 6-bit values, two stages                   6,500
+``dec_lane``          check row: message recovery, minimum search, update (x LANES)       24,000
+``dec_v2c_buffer``    five ``ldpc_sram_64x256``, two messages a word                      3,000
+``dec_check_state``   two ``ldpc_sram_256x256``, state and signs, arbitrated              1,500
+``dec_sequencer``     schedule tables, stored rotations, stalls, passes                   4,500
+``dec_output``        hard decisions, de-rotation, ``dec_*`` port and status              1,500
+``enc_accumulate``    four 128-bit rotators and M parity accumulators                     6,000
+``enc_multiply``      dense circulant multiply, 16 generator bits a cycle                 5,000
+``enc_output``        ``cw_*`` port, data pass-through then parity                        500
+``cfg_apb``           APB slave, crossing into ``clk``, registers, generator loading      2,000
+====================  ==================================================================  ==========
+
+The sum is about 61,000 cells at 128 lanes and about 52,000 at 64 lanes. The
+saving at 64 lanes is smaller than half the lane cells, because the three
+13-bit states of every check row (running, held for phase 2, and old) stay at
+128 rows whatever the lane count.
+
+``ldpc_decoder`` and ``ldpc_encoder`` group the units of each datapath, and
+``ldpc_codec`` instantiates them with ``cfg_apb`` and the two reset
+synchronizers. The wrappers ``ldpc_sram_64x256``, ``ldpc_sram_256x256``,
+``ldpc_sram_256x128``, ``ldpc_clock_gate``, ``ldpc_sync`` and
+``ldpc_reset_sync`` hold every macro, clock gate and synchronizer.
+
+-----------
+4. Memories
+-----------
+
+4.1 Macros
+~~~~~~~~~~
+
+The memories are the kit's single-port fakeram macros, so every access plan
+gives each macro at most one access a cycle. They are listed below.
+
+==============  ==================  =====  ==========  ==============================================
+Store           Macro               Count  Word        Access
+==============  ==================  =====  ==========  ==============================================
+Posterior       fakeram7_64x256     2 x 3  768 bits    one read and one write a beat, in different banks
+Message buffer  fakeram7_64x256     5      1280 bits   pair writes on even beats, pair reads on odd beats
+Check state     fakeram7_256x256    2      256 bits    one macro written and the other read an iteration
+Generator       fakeram_256x128     1      128 bits    loaded over APB, read by the encoder
+==============  ==================  =====  ==========  ==============================================
+
+A macro output is registered in the cycle it arrives, and a macro's address,
+data, chip-enable and write-enable come straight from flip-flops. The macros
+have no write mask, so every write is a whole word. fakeram7_64x256 ships
+without a behavioural model, so the project writes one for each of the three
+macro types in the same style. The Liberty views of all three are typical-only
+(section 14).
+
+4.2 Posterior word
+~~~~~~~~~~~~~~~~~~
+
+A posterior word holds one block-column as 128 posteriors of 6 bits, lane r at
+bits [6r + 5 : 6r]. A bank is three macros side by side, and macro m of a bank
+holds bits [256m + 255 : 256m]. Column c of a rate sits in bank
+``column_bank(rate, c)`` at address ``column_address(rate, c)``. The addresses
+of a bank count up from 0 in column order, and no bank holds more than 64
+columns.
+
+A column is stored in the rotation of the last edge that wrote it. A word with
+stored rotation t holds rot(P, t), where P is the column in natural bit order,
+so lane r holds bit (r + t) mod 128. A column is loaded with rotation 0.
+
+4.3 Message pair word
+~~~~~~~~~~~~~~~~~~~~~
+
+A message buffer word holds the Q5 messages (section 5) of two consecutive
+edges of a layer. Pair j holds edge 2j with lane r at bits [5r + 4 : 5r] and
+edge 2j + 1 with lane r at bits [640 + 5r + 4 : 640 + 5r]. Macro m of the five
+holds bits [256m + 255 : 256m]. Pair j of layer l is at address
+32 (l mod 2) + j, so phase 1 of a layer and phase 2 of the layer before it use
+different halves of the buffer. A layer holds at most 27 pairs. When d is odd
+the upper entry of the last pair is not used.
+
+4.4 Check-state words
+~~~~~~~~~~~~~~~~~~~~~
+
+The check state of a layer is the final state of each of its 128 check rows
+and the sign of each of its edges, kept for the next iteration.
+
+The state of check row r is 13 bits: min1 at [2:0], min2 at [5:3], pos at
+[11:6] and the sign product sp at [12]. The 128 row states of a layer form a
+1664-bit vector with row r at bits [13r + 12 : 13r]. It is stored as seven
+words, word w holding bits [256w + 255 : 256w] and the upper 128 bits of word
+6 unused. The state words of layer l are at addresses 7l to 7l + 6.
+
+Sign word j of a layer holds the Q5 signs of edges 2j (bits [127:0]) and
+2j + 1 (bits [255:128]), with row r at bit r of each half. The sign words of
+layer l are at ``layer_sign_base(rate, l)`` + j for j = 0 to ceil(d/2) - 1.
+The sign words follow the state words, and each layer starts on a new word.
+The occupancy of one macro at each rate follows from the layer degrees and is
+given below.
+
+====  ===========  ==========  =====
+M     State words  Sign words  Total
+====  ===========  ==========  =====
+6     42           138         180
+8     56           142         198
+10    70           146         216
+====  ===========  ==========  =====
+
+The construction script refuses a layout that exceeds 256 words.
+
+4.5 Generator word
+~~~~~~~~~~~~~~~~~~
+
+A generator word is the first row g of one dense circulant, bit t equal to
+g[t], at the address given in section 2.5. It is written whole, from the four
+32-bit data registers of the APB port, and read by the encoder one word every
+8 cycles.
+
+---------------------
+5. Decoder arithmetic
+---------------------
+
+The rules below are bit-exact, and the reference model implements them.
+
+5.1 Load and LLRs
+~~~~~~~~~~~~~~~~~
+
+There are four LLR tables of eight 6-bit two's complement entries. A code
+bit's 3-bit read-level index x selects entry x of the table chosen for the
+codeword. The mapper clamps -32 to -31. After reset entry x of every table is
+14 - 4x, as listed below.
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+Index  0    1    2    3    4    5    6    7
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+LLR    14   10   6    2    -2   -6   -10  -14
+=====  ===  ===  ===  ===  ===  ===  ===  ===
+
+Block-column j receives the LLRs of its 128 bits as its posteriors, stored with
+rotation 0. Posteriors are 6-bit two's complement from -31 to +31, and the hard
+decision of a posterior P is 1 when P < 0.
+
+5.2 Iterations and layers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Iterations are numbered from 1 to MAX_ITER. Each runs layers 0 to M - 1 in
+order, and each layer runs its edges e = 0 to d - 1 in the order of the edge
+list. For each edge and each check row r, P is the posterior read and rotated
+into lane r, that is bit (r + s) mod 128 of the edge's column.
+
+Phase 1 runs for every edge of the layer:
+
+* R_old is 0 in iteration 1. Otherwise it is formed from the layer's state of
+  the previous iteration (min1o, min2o, poso, spo) and the edge's stored sign
+  so. With m = min2o when poso = e and m = min1o otherwise, the magnitude is
+  floor(m x NORM / 8), and R_old is its negative when spo XOR so is 1.
+* Q = P - R_old, and Q5 is Q saturated to -15 to +15. Q5 is stored in the
+  message buffer. Its sign is Q5 < 0, and mag3 = min(abs(Q5), 7).
+* The running state starts at min1 = 7, min2 = 7, pos = 0 and sp = 0. If
+  mag3 < min1, then min2 takes min1, min1 takes mag3 and pos takes e.
+  Otherwise, if mag3 < min2, min2 takes mag3. sp is XORed with the sign.
+* The syndrome of row r is the XOR over the layer's edges of the hard decision
+  of P as read.
+
+Phase 2 runs for every edge once the final state is known. With m = min2 when
+pos = e and m = min1 otherwise, the magnitude is floor(m x NORM / 8), R is its
+negative when sp XOR sign(Q5) is 1, and P_new = Q5 + R saturated to -31 to +31.
+P_new is written back in lane order, so the column's stored rotation becomes
+the edge's shift. The final state and the Q5 signs of every edge are stored for
+the next iteration.
+
+The min-sum form with a 4-bit message (sign and 3-bit magnitude) and a
+normalization of NORM / 8 follows the layered min-sum of (FPGA Verification of
+a Single QC-LDPC Code for 100 Gb/s Optical Systems without Error Floor down to
+BER of 10^-15, sections 2 and 3).
+
+5.3 Stopping
+~~~~~~~~~~~~
+
+A layer is clean when the syndrome of every row is 0. After an iteration in
+which every layer read clean, a verify pass reads every layer in the same order
+and with the same rotations, and writes nothing. If every layer of the verify
+pass is clean, decoding ends with success and the iteration count is the
+number of that iteration. Otherwise the next iteration follows if the count is
+below MAX_ITER.
+
+Decoding ends with failure after iteration MAX_ITER when that iteration was not
+clean or its verify pass was dirty. The iteration count is then MAX_ITER. In
+both cases the hard decisions of data columns 0 to 63 are delivered as they
+stand, each de-rotated to natural bit order.
+
+NORM (4 to 8, default 6) and MAX_ITER (1 to 31, default 10) come from the CTRL
+register. A codeword uses the CTRL values and the LLR table in force when its
+first beat is accepted at the soft input, as the LDPC Codec Interface
+specifies for writes that meet a codeword.
+
+-------------------
+6. Decoder schedule
+-------------------
+
+The reference model counts this schedule exactly, and the RTL follows it. Time
+in the layer loop counts in beats. A beat is one cycle at 128 lanes and two
+cycles at 64 lanes (section 6.7).
+
+6.1 Pipeline of an edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge k of a layer is read at beat R_k and passes the steps below.
+
+========  ============================================================================
+Beat      Step
+========  ============================================================================
+R_k       posterior read issued to the column's bank and address
+R_k + 1   macro output registered
+R_k + 2   shifter stage 1 registered
+R_k + 3   shifter stage 2 registered, in lane order
+R_k + 4   Q, sign and mag3 registered, from the old state and stored sign, and the syndrome
+R_k + 5   running state updated
+========  ============================================================================
+
+The shift applied to edge k is (s - t) mod 128, where s is the edge's shift and
+t the column's stored rotation. The sequencer keeps the stored rotation of
+every column (74 x 7 bits) and updates it at each posterior write, so load,
+decode, the verify pass and output all form their shifts by the same rule.
+
+6.2 Phase 2 and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beats are counted by a free-running counter. For a layer whose last edge is
+read at R_last, T_0 is the first odd beat at or after R_last + 4. Pair j is
+read at T_j = T_0 + 2j and registered at T_j + 1. P of edge 2j is formed at
+T_j + 2 and written at T_j + 3, and P of edge 2j + 1 is formed at T_j + 3 and
+written at T_j + 4, so edge k is written at W_k = T_0 + 3 + k. The first pair
+read does not need the final state, which moves to the held state at the end of
+beat R_last + 5. Pairs are written on even beats only, on the first even beat
+after the Q of both edges exist, and read on odd beats only.
+
+Without stalls inside a layer the write-back of every edge falls d + 6 or
+d + 7 beats after its read, so the loop spans at most d + 8 beats counted
+inclusively, as the requirements allow. The RTL asserts that the first pair
+read of every layer falls at most 5 beats after the read of its last edge, a
+form of the rule that stays exact when stalls fall inside a layer.
+
+6.3 Stall reasons
+~~~~~~~~~~~~~~~~~
+
+Edges are read in list order, at most one a beat, and the first edge of a layer
+is read after the last edge of the layer before it. Edge k is read at the first
+beat R that meets the four conditions below, and no other reason may delay a
+read.
+
+1. Column. Every earlier write of the edge's column falls at a beat before R.
+2. Bank. No posterior write at beat R falls in the column's bank. Writes never
+   move.
+3. Held state. The last edge of a layer is read at R >= T_0' + d' - 4, where
+   T_0' and d' belong to the layer before. Two phase 2 streams then never
+   overlap, including when a shorter layer follows a longer one.
+4. Check state. For the first edge of a layer in iteration 2 or later, all
+   seven old-state words have arrived (section 6.4). For an edge that completes
+   a sign word or the layer's state, the write buffer of its macro has room for
+   those words.
+
+The model counts every stall beat under its reason.
+
+6.4 Check-state access and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Iteration i writes check-state macro (i mod 2) and reads macro ((i - 1) mod 2),
+and iteration 1 reads nothing. Each macro takes at most one access a beat, with
+the priority below:
+
+1. Sign read. Sign word j of a layer is read at R_2j + 1. It is never delayed,
+   and its halves travel with edges 2j and 2j + 1.
+2. State prefetch. The seven old-state words of the next layer are read into a
+   staging buffer in free beats of their macro, from beat R_0 + 4 of the
+   current layer, when the staging buffer has moved to the old-state register.
+   The last of them must be read by beat R_0 + 2 of the next layer.
+3. Write. A sign word is queued at R + 5 of the edge that completes it (the
+   odd edge, or the last edge of an odd layer), and the seven state words at
+   R_last + 6. Each macro has a write buffer of 8 words, which drains in beats
+   when that macro is not read.
+
+Near an iteration boundary the last layers of iteration i write the macro from
+which the first layers of iteration i + 1 read. Reads go first there, and any
+stall that remains is counted under reason 4.
+
+6.5 Passes, verify pass and stopping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read stream runs through the passes of a codeword without a gap other than
+stalls. The first layer of a pass follows the last layer of the pass before by
+the rules of section 6.3. Every syndrome of a pass is known by beat R_0 + 3 of
+the first layer of the next pass, before that layer writes or queues anything,
+so the sequencer decides there whether the new pass is an iteration or a verify
+pass, or whether decoding has ended. Reads made before that beat have no
+effect if the pass is not needed.
+
+Because the kind of pass is not known at its first read, the first edge of any
+pass that follows an iteration waits for the old-state prefetch under reason 4.
+This costs no beat in practice, since that prefetch reads the macro that the
+last layer of the iteration does not read, and the last layer has more than
+seven edges.
+
+A verify pass reads posteriors and forms syndromes only. It reads and writes no
+check state and writes no posterior or message. Stall reasons 1 and 2 apply to
+the writes of the iteration before it. Each of its layers still counts for
+reason 3 as if it had a phase 2, so it runs through the same phase 2 sequence
+with its writes suppressed. When decoding ends, output begins once every
+write-back of the last iteration has been made.
+
+6.6 Iteration cycles and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The length of an iteration is counted from the read of the first edge of layer
+0 in one pass to the read of the first edge of layer 0 in the next pass of the
+same codeword, and converted to cycles. Every such interval is measured, the
+one that starts with a verify pass included, and the last pass of a codeword is
+not measured. The register ITER_CYCLES keeps the longest length since it was
+cleared and the last one, and the reference model reports the longest of each
+codeword by the same rule.
+
+At M = 10 an iteration is 286 edge beats plus stalls and must not exceed 380
+cycles, so stalls may take 94 cycles an iteration, 9.4 a layer. The
+construction script orders the edges of each layer and assigns banks to keep
+the four stall kinds within this budget, and the reference model gives the
+count of each rate with every stall kind itemized. The longest iteration of the
+sustained workload run (``FIGURE iteration_cycles``) is the figure that is
+measured against 380.
+
+6.7 The 64-lane variant
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 64 lanes a beat is two cycles. The lanes take rows 0 to 63 in the first
+cycle of a beat and rows 64 to 127 in the second, and every memory keeps the
+access plan of sections 6.1 to 6.4 in beats, with whole words. The check-row
+states stay at 128 rows. Cycle figures are beats times two. The bound of 680
+cycles is 340 beats, so stalls may take 54 beats an iteration at M = 10,
+against 94 at 128 lanes.
+
+6.8 Load and output
+~~~~~~~~~~~~~~~~~~~
+
+Load and output use the shifter while the layer loop is idle, so one codeword
+is decoded at a time. During load the beat of block-column j is mapped and
+written to the column's bank and address with rotation 0. Output reads data
+columns 0 to 63 in order, rotates each by (128 - t) mod 128 into natural order
+and sends the hard decisions, one beat a column.
+
+The decoder captures the configuration of a codeword (rate, table select, tag,
+NORM and MAX_ITER) from the cycle its first beat is accepted at the port. It
+must therefore not hold the first beat of a codeword in its input buffer across
+a configuration change while an earlier codeword is decoded. It may either keep
+``soft_ready`` low until it can take that beat, or capture the configuration
+into the buffer with the beat.
+
+----------
+7. Encoder
+----------
+
+7.1 Data path
+~~~~~~~~~~~~~
+
+The encoder takes 64 data beats and passes each to the codeword output through
+registers, because no combinational path may join two ports. Each data beat j
+is added into the accumulators of its four circulants by four 128-bit rotators,
+accumulator ``data_row(rate, j, k)`` taking rot(d_j, ``data_shift(j, k)``), so
+input takes one cycle a beat. Accumulator i then holds block-row i of Hd d.
+
+The multiply forms parity block i as the XOR over k of G(i, k) times
+accumulator k. It reads generator word GEN_BASE + i M + k once every 8 cycles
+and consumes 16 of its bits a cycle, each set bit t adding rot(accumulator k,
+t). Parity blocks are formed in order of i, and each is sent as soon as it is
+complete. The codeword leaves as the 64 data beats followed by the M parity
+beats, ``cw_last`` on the last.
+
+7.2 Cycle budget
+~~~~~~~~~~~~~~~~
+
+A codeword costs 64 input cycles, 8 M^2 multiply cycles (M^2 dense circulants
+at 8 cycles each) and M parity beats, counted as if none overlapped. The totals
+before pipeline registers are given below.
+
+====  =====  ========  ======  =====  =================
+M     Input  Multiply  Parity  Total  Left for pipeline
+====  =====  ========  ======  =====  =================
+6     64     288       6       358    542
+8     64     512       8       584    316
+10    64     800       10      874    26
+====  =====  ========  ======  =====  =================
+
+At M = 10 the pipeline may therefore add at most 26 cycles to meet the bound of
+900. The encode time is measured from the first data beat accepted to the last
+parity beat sent, with no back-pressure, and the sustained workload run prints
+it as ``FIGURE encode_cycles``. The next codeword is accepted once the last
+beat of the current one has been sent.
+
+7.3 Generator protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``enc_ready`` is low while GEN_VALID is clear. A generator write is refused
+while GEN_VALID is set or a codeword is in the encoder, so the words cannot
+change under a multiply and the multiply's reads never meet a write on the
+single-port macro. Firmware clears GEN_VALID, reloads and sets it again.
+
+--------------------
+8. Clocks and resets
+--------------------
+
+8.1 Clocks
+~~~~~~~~~~
+
+The block has two clocks, listed below.
+
+========  =========  =================================  ========================================
+Clock     Frequency  Shift mode                         Domain
+========  =========  =================================  ========================================
+``clk``   1.0 GHz    10 ns from the tester              decoder, encoder, register file, memories
+``pclk``  100 MHz    10 ns from the tester              APB slave and its half of the crossing
+========  =========  =================================  ========================================
+
+``clk`` has one tree built from the fixed subset of clock buffers and
+inverters, with the SRAM clock pins on the register tree. Its targets at SS are
+40 ps of skew and 350 ps of insertion delay.
+
+8.2 Resets
+~~~~~~~~~~
+
+Each reset belongs to one domain. ``rst_n`` resets the ``clk`` domain and
+``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
+through a two-stage ``ldpc_reset_sync`` in its own domain. The logic behind it
+resets synchronously, because no scan flip-flop of the library has an
+asynchronous reset, so a reset must be held for at least four cycles of its
+own clock with that clock running. Datapath registers have no reset. A clock
+gate in front of a register with a reset has the reset in its enable, so a
+reset reaches registers behind a closed gate.
+
+What each reset does alone is given below.
+
+==========================  ==============================================================
+Reset                       Effect
+==========================  ==============================================================
+``rst_n`` alone             aborts every codeword in flight, drops ``soft_ready``,
+                            ``enc_ready``, ``dec_valid`` and ``cw_valid``, returns every
+                            register to its default and clears GEN_VALID. The generator
+                            memory keeps its words. APB accesses end with PSLVERR until
+                            the core is seen out of reset.
+``presetn`` alone           abandons the APB access in progress. The core keeps running
+                            with its registers, and a write that the core had taken takes
+                            effect exactly once.
+==========================  ==============================================================
+
+The outcome at the ports of each reset, alone, together, in mid-traffic and
+around an APB access, is specified in the LDPC Codec Interface document.
+
+8.3 Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The only data crossing carries APB accesses into ``clk`` by a four-phase
+request and acknowledge through ``ldpc_sync``. The address, write data and read
+data are held stable while they cross. A second synchronized level tells the
+``pclk`` side that the core is out of reset. While it is low every access ends
+with PSLVERR, and an access pending when it falls ends with PSLVERR. The core
+takes a request only after it has seen the request low once since its own
+reset ended, so no request is taken twice. The ``pclk`` side raises no new
+request until the acknowledge is low, and it starts an access on ``apb_psel``
+whether or not ``apb_penable`` is already high, so an access that began while
+its logic was still in reset is served.
+
+--------
+9. Modes
+--------
+
+The block has two modes, listed below.
+
+=========  ===========  =============  ==============================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ==============================================
+``func``   0            0              ``clk`` at 1.0 GHz, ``pclk`` at 100 MHz
+``shift``  1            1              ``clk`` and ``pclk`` at 10 ns from the tester
+=========  ===========  =============  ==============================================
+
+In ``shift`` the clock gates are held open by their test enable and the reset
+synchronizers pass their reset straight from the pin, so the tester controls
+every flip-flop. Both modes are timed at sign-off.
+
+-------------------
+10. Test structures
+-------------------
+
+Every flip-flop is a scan flip-flop except the two stages of each reset
+synchronizer, whose release ``test_mode`` bypasses. The flow inserts 16 chains.
+Chains 0 to 14 hold the ``clk`` domain in balanced lengths and chain 15 holds
+the ``pclk`` domain. No chain ends on the first stage of a synchronizer. The
+RTL ties ``scan_out`` to 0, and the chain lengths come from the scan insertion
+run.
+
+Clock gates are ``ldpc_clock_gate`` around the kit's integrated clock gate,
+with its test enable on ``scan_en``. They gate the encoder accumulators, the
+lane state registers, the LLR tables and each idle datapath.
+
+-------------
+11. Floorplan
+-------------
+
+11.1 Core area
+~~~~~~~~~~~~~~
+
+The core area is the synthesized cell area with scan plus the macro area,
+divided by the starting utilization of 52%. The macro area follows from the
+kit's macro views.
+
+==================  ===============  =====  ===========
+Macro               Size (um)        Count  Area (um2)
+==================  ===============  =====  ===========
+fakeram7_64x256     33.25 x 46.80    11     17,117
+fakeram7_256x256    33.25 x 84.00    2      5,586
+fakeram_256x128     16.72 x 84.00    1      1,404
+Total                                14     24,107
+==================  ===============  =====  ===========
+
+With about 10,000 um2 of cells the core is (10,000 + 24,107) / 0.52, about
+65,600 um2, for example 259 um x 253 um, inside the allowed aspect of 1 to 1.3.
+The cell area comes from the first synthesis with scan, and the final outline
+is added here at RTL freeze.
+
+11.2 Regions
+~~~~~~~~~~~~
+
+Macros are placed by script with their pin edge facing the logic they serve.
+fakeram pins are all on the macro's west edge on M4, so a macro whose pins face
+east is mirrored about the vertical axis (MY). The regions from west to east
+are given below.
+
+======  ==========  ===========================================================================
+Region  Width (um)  Contents
+======  ==========  ===========================================================================
+A       34          posterior macros, mirrored, pins east, banks interleaved from the south:
+                    P0.0, P1.0, P0.1, P1.1, P0.2
+L       80          shifter and lanes, LLR mapper at the south end, decoded-output register at
+                    the north end
+B       34          P1.2 and message buffer V0 to V3, pins west
+C       10 + 34     a 10 um channel for pin access, then check state CS0 and CS1 and message
+                    buffer V4, pins west, wired to L over B
+E       48          encoder from ``enc_*`` (north) to ``cw_*`` (south), APB logic on the east
+G       17          generator macro on the east edge, pins west, in the south half
+======  ==========  ===========================================================================
+
+The widths add up to 257 um. Columns A and B each stack five macros of
+46.8 um (234 um) and column C stacks 214.8 um, all within the 253 um height.
+The macros block M1 to M4 only, so the wide buses to L cross columns B and C on
+M5 and M6. The 10 um channel gives the pins of CS0, CS1 and V4 room to leave on
+M4 and climb to M6. Narrow channels between macros hold no standard cells, and
+room is left beside the SRAM input pins for hold buffers.
+
+11.3 Pins
+~~~~~~~~~
+
+The interfaces sit on the edges nearest their partners in the controller. The
+pin counts of each edge are listed below.
+
+=====  =================================  ====
+Edge   Interfaces                         Pins
+=====  =================================  ====
+South  soft input, codeword out           531
+North  decoded out, encoder in            280
+East   APB                                83
+West   clock, reset, scan and test        36
+=====  =================================  ====
+
+On the south edge the ``soft_*`` pins span column L and the ``cw_*`` pins
+column E, and on the north edge the ``dec_*`` pins span column L and the
+``enc_*`` pins column E. The APB pins, with ``pclk`` and ``presetn``, take the
+upper 45% of the east edge, above the generator macro, and the clock, reset and
+test pins the upper tenth of the west edge. The soft-input and codeword-out
+registers sit within a few microns of their south pins. Pins are on M5 on the
+north and south edges and on M4 on the east and west edges, so that no pin lies
+on a reserved M7 track.
+
+----------------------------
+12. Power grid and IR budget
+----------------------------
+
+The supply mesh is on M8 and M9. Below it the grid has the cell rails, a grid
+over each macro that reaches its M4 supply pins, and the fewest straps that
+bring the mesh down to the rails within the drop limit. Each lower strap counts
+against the signal tracks of its layer.
+
+Static IR drop on each rail is at most 3% of the supply. The macros are taken
+at the powers below.
+
+==================  =====  ==========  ==========
+Macro               Count  Each (mW)   Total (mW)
+==================  =====  ==========  ==========
+fakeram7_64x256     11     2.0         22.0
+fakeram7_256x256    2      4.0         8.0
+fakeram_256x128     1      2.5         2.5
+Total               14                 32.5
+==================  =====  ==========  ==========
+
+The logic power comes from the activity of the sustained workload run. In the
+chip the top level's drop to the block's supply pins adds to the block's own,
+so the 3% is the block's share of the chip's budget.
+
+-----------------------------
+13. Layers and M7 reservation
+-----------------------------
+
+Signals use M1 to M7 and the supply mesh uses M8 and M9. The layers of the kit
+are used as listed below.
+
+=====  ==========  ==========  ===================================================
+Layer  Direction   Pitch (nm)  Use
+=====  ==========  ==========  ===================================================
+M1     vertical    36          cell pins and local routes
+M2     horizontal  36          cell rails and local routes
+M3     vertical    36          local routes
+M4     horizontal  48          macro pins and blockage, east and west pins
+M5     vertical    48          buses over the macro columns, north and south pins
+M6     horizontal  64          buses from columns A, B and C to L
+M7     vertical    64          routes, one track in three held by the top level
+M8     horizontal  80          supply mesh
+M9     vertical    80          supply mesh, block supply pins
+=====  ==========  ==========  ===================================================
+
+One M7 track in three, across the whole block, is left empty for the top
+level's routes over the block. The reserved tracks are every third track of the
+kit's M7 grid, starting with the third track from the block's west edge, at
+x = 0.144 um + k x 0.192 um from the block origin. No block shape, pin or
+strap may lie on a reserved track. A 259 um wide block has about 4,047 M7
+tracks, of which 1,349 are reserved. The 80 um lane column keeps about 833 of
+its 1,250 M7 tracks, so the north-south traffic of the lanes runs mainly on M5
+(1,666 tracks in 80 um).
+
+------------------
+14. Timing budgets
+------------------
+
+14.1 Core clock
+~~~~~~~~~~~~~~~
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. The period of
+1000 ps loses 30 ps of setup uncertainty, which leaves 970 ps. With 5% OCV the
+late data path is derated by 1.05, so a register-to-register path whose clock
+paths are shared may take at most 970 / 1.05 = 924 ps before the capture
+flip-flop's setup. On the unshared part of the clock tree the derate costs up
+to 5% of the launch and capture branches, at most 35 ps for a 350 ps tree with
+nothing shared. Hold is checked with 10 ps of uncertainty.
+
+Each pre-route stage (floorplan, placement, clock tree and global route) keeps
+a setup margin above zero slack, set in the technology set-up, so that the
+slack lost to extraction at sign-off stays within it. The final run records
+the loss of each stage against its margin.
+
+Long paths are fixed in the RTL until placed timing at SS, with scan, clock
+gates, OCV and uncertainty, is within 50 ps of the period. SLVT cells are at
+most 25% of instances and LVT is unrestricted.
+
+14.2 Macro paths
+~~~~~~~~~~~~~~~~
+
+The macro views are typical-only, so sign-off derates them by 10% and every
+figure that rests on them is an estimate. A macro output arrives 218 ps after
+its clock in its Liberty view, 240 ps with the derate and 252 ps with the OCV
+derate on top. A macro input needs 50 ps of setup, 55 ps derated. A macro
+output is therefore registered in the cycle it arrives, no logic sits between a
+register and a macro input, and the 768-bit posterior and 1280-bit message
+paths spend the rest of their cycle on wire. The SRAM inputs need 50 ps of hold
+at every corner.
+
+14.3 Layer loop
+~~~~~~~~~~~~~~~
+
+The shifter spans the whole lane column, about 250 um, so it takes two stages,
+of four and three mux levels. The minimum update is a one-cycle recurrence on
+3-bit values. Any register added to the layer loop costs a beat in every layer,
+so the loop keeps the depth of section 6.1.
+
+14.4 Ports
+~~~~~~~~~~
+
+Port budgets are external delays relative to the mean clock arrival at the
+registers, so the insertion delay does not consume them. Every port is
+registered inside the block, and the internal time of each, before OCV, is the
+period less the budget and the uncertainty, as listed below.
+
+====================  =====  ===========  ======  ==================
+Ports                 Clock  Period (ps)  Budget  Internal time (ps)
+====================  =====  ===========  ======  ==================
+``soft_*``, ``cw_*``  clk    1,000        400 ps  570
+``dec_*``, ``enc_*``  clk    1,000        500 ps  470
+``apb_*``             pclk   10,000       5 ns    4,970
+other ports, func     clk    1,000        500 ps  470
+every port, shift     both   10,000       3 ns    6,970
+====================  =====  ===========  ======  ==================
+
+The resets are asynchronous and released through synchronizers, so only their
+arrival from the pins is bounded, to one ``clk`` period.
+
+A same-cycle path from ``enc_valid`` (north, 500 ps) to ``cw_valid`` (south,
+400 ps) would leave 70 ps for 259 um of wire and logic, which is why no
+combinational path joins two ports. A ready that must be registered uses a
+two-entry skid buffer.
+
+14.5 Crossing paths
+~~~~~~~~~~~~~~~~~~~
+
+Paths between ``clk`` and ``pclk`` registers are bounded by a maximum delay of
+1.0 ns instead of being cut. The held address, write data and read data then
+settle within one ``clk`` cycle, well before the synchronized request or
+acknowledge that qualifies them is seen.
+
+------------------------------------
+15. Verification and sign-off set-up
+------------------------------------
+
+15.1 Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bit-exact reference model comes before the RTL. It implements sections 5 and
+6, generates the test vectors from seeded noise and counts the beats of every
+pass. The self-checking top-level testbench is written from this specification
+and the interface document by a different author than the RTL, and it checks
+every output beat against the model. Its runs are listed below.
+
+================  ==================================================================  ===============
+Run               Covers                                                              Findings
+================  ==================================================================  ===============
+``workload``      sustained decoding at M = 10 with encoding alongside, prints the    R3, R10
+                  longest iteration and encode time, gives the activity for power
+``rates``         random nonzero data at all three rates against the model, stops by  R1, R2, R4
+                  the verify pass, a dirty verify pass, min1 beyond position 31
+``backpressure``  random back-pressure on every output and gaps on every input        R10
+``apb``           every register, generator loading, writes of NORM, MAX_ITER, an     R7
+                  LLR table and the generator during traffic
+``core_reset``    ``rst_n`` alone in mid-traffic and during an access, an access in   R5, R8
+                  the first cycle after it, every register default read back
+``apb_reset``     ``presetn`` alone in mid-traffic and during accesses, an access in  R5
+                  the first cycle after it
+``framing``       early and missing ``soft_last`` and ``enc_last``, rate code 3,      R6
+                  each followed by a good codeword
+``failing``       codewords that end at MAX_ITER, and a failing codeword between      R1, R7
+                  good ones
+================  ==================================================================  ===============
+
+Assertions in the RTL check that no posterior bank, message-buffer macro or
+check-state macro takes two accesses in one beat (R3, R4), and that the first
+pair read of every layer falls at most 5 beats after its last edge read (R9).
+The reference model's beat counts per rate, with every stall kind itemized,
+cover R3 and R4.
+
+The ``workload`` run prints ``FIGURE iteration_cycles N``, the longest
+iteration read from ITER_CYCLES, and ``FIGURE encode_cycles N``, the longest
+encode time from the first data beat accepted to the last parity beat sent
+with no back-pressure. The sign-off limits hold them to 380 and 900 cycles.
+
+15.2 Figures from runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Figures that depend on a run are added to the documents once that run has
+produced them. The runs that give them are listed below.
+
+=====================================  ======================================
+Figure                                 Run
+=====================================  ======================================
+Longest iteration in cycles            testbench ``workload``
+Encode cycles                          testbench ``workload``
+Stall beats per rate and kind          reference model
+Girth of each rate                     construction script
+Cell count at 128 and 64 lanes         first synthesis
+Chain lengths                          scan insertion
+Core outline and utilization           floorplan at RTL freeze
+Congestion over columns B and C        first global route
+Skew and insertion delay               clock tree
+Static IR drop                         sign-off
+Estimated and extracted slack          final run
+=====================================  ======================================
+
+15.3 Sign-off
+~~~~~~~~~~~~~
+
+The level is ``ldpc_codec`` and its limits stand in
+``signoff/ldpc_codec.limits.toml``. The modes are ``func`` and ``shift``, and the clocks are ``clk`` and
+``pclk`` in both. The sign-off command checks the testbench on RTL and
+netlists, equivalence, clock-domain crossings, setup and hold in every mode at
+the slow and fast corners with extracted parasitics and 5% OCV, port budgets,
+electrical rules, the layout, the power grid, static IR drop, DRC and LVS.
+
+The project's own scripts cover the targets that the command does not measure:
+the scan shift simulation through every chain, the four-state reset
+simulation, utilization, skew and insertion delay, the SLVT share, the M7
+reservation, the estimated-to-extracted slack correlation (within 5% of the
+period on 95% of the 1,000 worst endpoints) and the per-stage margin table.
