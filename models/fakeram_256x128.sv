@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv : behavioural model of the 256-word 128-bit SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [255:0];
+
+  // Read returns the word held before a write in the same cycle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
