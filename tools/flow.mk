@@ -1,0 +1,188 @@
+# ------------------------------------------------------------------------------
+# flow.mk : synthesis with gatesyn, layout with laypnr in the ORFS flow
+# ------------------------------------------------------------------------------
+
+PROJECT       ?= $(abspath .)
+BUILD         ?= $(PROJECT)/build
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+TOP           ?= ldpc_codec
+LANES         ?= 128
+
+# flow runs take eight pinned threads, one run at a time
+FLOW_THREADS  ?= 8
+FLOW_CPUS     ?= 0-7
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= $(shell command -v laypnr)
+OPENROAD      ?= openroad
+
+comma         := ,
+empty         :=
+space         := $(empty) $(empty)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its files changes, so that a
+# touched but unchanged input redoes nothing.
+STAMPS        := $(BUILD)/stamps
+stamp          = $(STAMPS)/$(1).sha
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(STAMP_FILES_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------------------
+
+TECH_OUT      := $(BUILD)/tech/asap7
+TECH_FIT      := $(wildcard $(PROJECT)/tech/asap7_rc_fit.tcl)
+STAMP_FILES_tech = $(PROJECT)/tech/setup.tcl $(TECH_FIT)
+
+$(TECH_OUT)/tech.mk: $(call stamp,tech)
+	tclsh $(PROJECT)/tech/setup.tcl $(PLATFORM_DIR) $(TECH_OUT) $(TECH_FIT)
+
+.PHONY: tech
+tech: $(TECH_OUT)/tech.mk
+
+-include $(TECH_OUT)/tech.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth/lanes$(LANES)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RTL_PACKAGES  := $(wildcard $(PROJECT)/rtl/*_pkg.sv)
+RTL_SOURCES   := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(PROJECT)/rtl/*.sv))
+SRAMS         := fakeram7_64x256 fakeram7_256x256 fakeram_256x128
+SDC           := $(PROJECT)/constraints/ldpc_codec.sdc
+STAMP_FILES_synth$(LANES) = $(RTL_SOURCES) $(PROJECT)/tools/synth.tcl $(SDC) $(TECH_OUT)/tech.mk
+
+# the sources are copied first, so that an edit during a run cannot split the
+# netlist from the reference that the equivalence check reads
+SYNTH_RTL      = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES)))
+
+$(SYNTH_NETLIST): $(call stamp,synth$(LANES)) $(TECH_OUT)/tech.mk
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
+	SYNTH_TOP=$(TOP) \
+	SYNTH_SOURCES="$(SYNTH_RTL)" \
+	SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_LIBS="$(TECH_SYNTH_LIBS)" \
+	SYNTH_MACRO_LIBS="$(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)" \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)" \
+	SYNTH_DONT_USE="$(TECH_SYNTH_DONT_USE)" \
+	SYNTH_SDC=$(SDC) \
+	SYNTH_LAYER_RC=$(TECH_LAYER_RC) \
+	SYNTH_OUT=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(FLOW_THREADS) \
+	SDC_MODE=layout \
+	taskset -c $(FLOW_CPUS) $(GATESYN) $(PROJECT)/tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# the default lane count is the base variant, the other one a variant of its own
+LAYOUT_DIR    := $(BUILD)/flow
+FLOW_VARIANT  := $(if $(filter 128,$(LANES)),base,lanes$(LANES))
+RESULTS       := $(LAYOUT_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+LAYOUT_DONE   := $(LAYOUT_DIR)/done/$(FLOW_VARIANT)
+
+ORFS = cd $(LAYOUT_DIR) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(LAYOUT_DIR) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(RESULTS)/1_2_yosys.v \
+	DONT_USE_CELLS="$(TECH_DONT_USE)" \
+	TECH_LAYER_RC=$(TECH_LAYER_RC) \
+	TECH_MARGINS=$(TECH_MARGINS) \
+	TECH_RESERVE=$(TECH_RESERVE) \
+	TECH_SCAN_TWINS=$(TECH_SCAN_TWINS) \
+	TECH_CLOCK_CELLS="$(TECH_CLOCK_CELLS)" \
+	TECH_SLVT_CAP=$(TECH_SLVT_CAP) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# the netlist enters the flow as its synthesis result
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $@
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+
+STAMP_FILES_floorplan = $(PROJECT)/flow/config.mk $(PROJECT)/flow/plan.tcl $(PROJECT)/flow/die_area.tcl \
+	$(PROJECT)/flow/post_floorplan.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/pins.tcl \
+	$(PROJECT)/flow/macros.tcl $(PROJECT)/flow/pdn.tcl $(TECH_OUT)/tech.mk
+STAMP_FILES_place = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/place_repair.tcl $(PROJECT)/flow/report_place.tcl
+
+# each stage starts afresh when its own inputs or an earlier stage changed
+$(LAYOUT_DONE)/floorplan: $(RESULTS)/1_2_yosys.v $(call stamp,floorplan)
+	mkdir -p $(LAYOUT_DONE)
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+	$(ORFS) floorplan
+	$(call write_def,2_floorplan)
+	touch $@
+
+$(LAYOUT_DONE)/place: $(LAYOUT_DONE)/floorplan $(call stamp,place)
+	rm -f $(RESULTS)/3_*
+	$(ORFS) place
+	$(call write_def,3_place)
+	touch $@
+
+# a DEF beside each stage's database, for OpenROAD and sign-off
+write_def = cd $(RESULTS) && STAGE_DB=$(1).odb STAGE_DEF=$(1).def \
+	$(LAYPNR) -exit $(PROJECT)/flow/write_def.tcl > $(RESULTS)/$(1)_def.log 2>&1
+
+.PHONY: floorplan place
+floorplan: $(LAYOUT_DONE)/floorplan
+place: $(LAYOUT_DONE)/place
+
+# ------------------------------------------------------------------------------
+# Pictures and checks
+# ------------------------------------------------------------------------------
+
+.PHONY: picture check-floorplan
+picture: $(LAYOUT_DONE)/place
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=3_place.def IMAGE=$(RESULTS)/3_place.png \
+	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+check-floorplan: $(LAYOUT_DONE)/place
+	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def CHECK_FLOORPLAN_DEF=2_floorplan.def \
+	  FLOW_DIR=$(PROJECT)/flow TECH_RESERVE=$(TECH_RESERVE) \
+	  $(OPENROAD) -exit $(PROJECT)/scripts/check_floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses paths through symbolic links and inputs in its own folder
+EQ_DIR        := $(shell readlink -f $(BUILD))/eqcheck/lanes$(LANES)
+EQ_LIBS       := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(firstword $(sort $(filter-out %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))))\
+	$(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+.PHONY: eqcheck
+eqcheck: $(LAYOUT_DONE)/place
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cd $(RESULTS) && STAGE_DB=3_place.odb STAGE_NETLIST=$(EQ_DIR)/in/netlist.v \
+	  $(LAYPNR) -exit $(PROJECT)/flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/reference.v $(SYNTH_RTL) > $(EQ_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' $(PROJECT)/tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && taskset -c $(FLOW_CPUS) eqcheck --config job.yaml
