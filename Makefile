@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# Makefile : build, test and sign-off of ldpc_codec
+# ------------------------------------------------------------------------------
+
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+
+SIGNOFF_CONFIG := signoff/ldpc_codec.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+# ------------------------------------------------------------------------------
+# Generated files
+# ------------------------------------------------------------------------------
+
+.PHONY: generated
+generated:
+	python3 code/construct.py --check
+	python3 model/make_cases.py --check
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# ------------------------------------------------------------------------------
+# Early sign-off on the placed design
+# ------------------------------------------------------------------------------
+
+.PHONY: early
+early: $(LAYOUT_DONE)/place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci: generated bench place eqcheck early check-floorplan
+
+# ------------------------------------------------------------------------------
+# Help
+# ------------------------------------------------------------------------------
+
+.PHONY: help
+help:
+	@echo "make ci          generated files, bench and mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench       sign-off of lock, design, bench and mutants"
+	@echo "make place       synthesis and layout through detailed placement"
+	@echo "make eqcheck     placed netlist against the RTL"
+	@echo "make early       early sign-off of constraints and taps on the placed DEF"

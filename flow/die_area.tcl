@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# die_area.tcl : core size from the starting utilization
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] plan.tcl]
+source $::env(TECH_SCAN_TWINS)
+source $::env(TECH_MARGINS)
+set ::env(SETUP_SLACK_MARGIN) $::stage_setup_margin(floorplan)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Area with scan
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set scan_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[info exists ::scan_twin([$master getName])]} {
+        set twin [$db findMaster $::scan_twin([$master getName])]
+        set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+    }
+}
+set core_area [expr {($cell_area + $scan_area + $macro_area) / $::plan_utilization}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# the tallest macro column sets the least height
+set group_master {}
+foreach {group master pattern order} $::plan_groups {
+    dict set group_master $group $master
+}
+set tallest 0.0
+foreach {column orient macros} $::plan_stacks {
+    set height 0.0
+    foreach macro $macros {
+        set group [lindex [split $macro /] 0]
+        set master [$db findMaster [dict get $group_master $group]]
+        set height [expr {$height + double([$master getHeight]) / $dbu}]
+    }
+    set tallest [expr {max($tallest, $height)}]
+}
+
+set height [expr {max(sqrt($core_area), $tallest + 2 * $::plan_halo)}]
+set width  [expr {$core_area / $height}]
+if {$width < $height} { set width $height }
+if {$width > $::plan_aspect_max * $height} {
+    utl::error FLW 910 "core of $core_area um2 cannot keep an aspect of $::plan_aspect_max"
+}
+
+set margin $::plan_core_margin
+set width  [plan_snap $width  $::plan_snap_x]
+set height [plan_snap $height $::plan_snap_y]
+set x1 [expr {$margin + $width}]
+set y1 [expr {$margin + $height}]
+set ::env(CORE_AREA) "$margin $margin $x1 $y1"
+set ::env(DIE_AREA)  "0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]"
+
+utl::info FLW 911 [format "cells %.0f um2, scan %.0f um2, macros %.0f um2: core %.1f x %.1f um at %.1f%%" \
+    $cell_area $scan_area $macro_area $width $height \
+    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# ldpc_codec.toml : sign-off set-up of the LDPC codec block
+# ------------------------------------------------------------------------------
+
+include  = "signoff/ldpc_codec.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/ldpc_codec/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/ldpc_codec/base/6_final.def"
+gds   = "build/flow/results/asap7/ldpc_codec/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldpc_codec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldpc_codec.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.core_open"]
+reason = "four-phase request and acknowledge levels, and the core-ready level, each through ldpc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.request_address", "u_cfg.request_write", "u_cfg.request_data", "u_cfg.response_data", "u_cfg.response_error"]
+reason = "held stable while the request or acknowledge crosses, and sampled only after that level arrives"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and the chains stitched after the floorplan"
