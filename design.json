@@ -26,27 +26,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ldpc_codec_tb",
-    "files": ["tb/ldpc_codec_tb.sv"],
+    "files": [
+      "tb/ldpc_codec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=rates",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=apb",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset +seed=1",
+      "+test=apb_reset +seed=2",
+      "+test=framing",
+      "+test=failing"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ldpc_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ldpc_codec.sdc"]},
-  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "FPGA Verification of a Single QC-LDPC Code for 100 Gb/s Optical Systems without Error Floor down to BER of 10^-15",
-    "A Novel Method of Constructing Quasi-Cyclic RS-LDPC Codes for 10GBASE-T Ethernet"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ldpc_codec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA Verification of a Single QC-LDPC Code for 100 Gb/s Optical Systems without Error Floor down to BER of 10^-15",
+      "A Novel Method of Constructing Quasi-Cyclic RS-LDPC Codes for 10GBASE-T Ethernet"
+    ]
+  }
 }

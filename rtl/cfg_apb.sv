@@ -120,6 +120,7 @@ module cfg_apb (
         request     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= 1'b1;
+        apb_prdata  <= '0;
       end else if (pending && !request && !acknowledge_seen) begin
         request <= 1'b1;
       end else if (pending && request && acknowledge_seen) begin
@@ -127,7 +128,7 @@ module cfg_apb (
         request     <= 1'b0;
         apb_pready  <= 1'b1;
         apb_pslverr <= response_error;
-        apb_prdata  <= response_data;
+        apb_prdata  <= response_error ? '0 : response_data;
       end
     end
   end
