@@ -1,5 +1,11 @@
-Decoder Schedule
-================
+..
+   ----------------------------------------------------------------------------
+   decoder_schedule.rst : beat-by-beat schedule of the LDPC decoder
+   ----------------------------------------------------------------------------
+
+===========================
+LDPC Codec Decoder Schedule
+===========================
 
 The decoder reads one posterior block-column a beat, rotates it into lane order,
 updates the check rows of the layer and writes the new posteriors back in phase 2,
@@ -82,13 +88,13 @@ Phase 2 of a layer of degree *d* starts at T\ :sub:`0`, the first odd beat at or
 after R\ :sub:`last` + 4. Only iterations read the message buffer and write
 posteriors in phase 2. The beats of its steps are listed below.
 
-=================================  ============================================
-Beat                               Step
-=================================  ============================================
-T\ :sub:`0` + 2 *j*                message pair *j* read (edges 2 *j*, 2 *j* + 1)
-T\ :sub:`0` + 2 + *k*              posterior of edge *k* formed
-W\ :sub:`k` = T\ :sub:`0` + 3 + *k*  posterior of edge *k* written, in the rotation of the edge
-=================================  ============================================
+====================================  ============================================================
+Beat                                  Step
+====================================  ============================================================
+T\ :sub:`0` + 2 *j*                   message pair *j* read (edges 2 *j*, 2 *j* + 1)
+T\ :sub:`0` + 2 + *k*                 posterior of edge *k* formed
+W\ :sub:`k` = T\ :sub:`0` + 3 + *k*    posterior of edge *k* written, in the rotation of the edge
+====================================  ============================================================
 
 Message pair *j* is written in the first even beat at or after
 R\ :sub:`2j+1` + 5. The unpaired last edge of a layer of odd degree is written as

@@ -71,21 +71,22 @@ Every access crosses from ``pclk`` to ``clk`` and back by a four-phase
 handshake through two-stage synchronizers. The steps of one access are given
 below, as they follow from the structure.
 
-=============================================  ======================
-Step                                           Time
-=============================================  ======================
-setup cycle                                    1 ``pclk`` cycle
-request through the ``clk`` synchronizer       2 to 3 ``clk`` cycles
-access in the core and acknowledge             1 to 2 ``clk`` cycles
-acknowledge through the ``pclk`` synchronizer  2 to 3 ``pclk`` cycles
-=============================================  ======================
+==================================================  ======================
+Step                                                Time
+==================================================  ======================
+setup cycle, then the request raised                2 ``pclk`` cycles
+request through the ``clk`` synchronizer            2 to 3 ``clk`` cycles
+access in the core and acknowledge                  2 ``clk`` cycles
+acknowledge through the ``pclk`` synchronizer       2 to 3 ``pclk`` cycles
+``apb_pready`` registered                           1 ``pclk`` cycle
+==================================================  ======================
 
-An access therefore takes about four to five ``pclk`` cycles, and a following
+An access therefore takes about five to six ``pclk`` cycles, and a following
 access waits a further two to three cycles while the handshake returns to zero.
-The ``apb`` testbench run measures the figure. An LLR table write during a
-decoder load also waits until the load ends, which takes at least 74 ``clk``
-cycles at rate code 2 and longer when the channel stalls, so APB interconnect
-time-outs must allow for it.
+No run records this figure. An LLR table write during a decoder load also
+waits until the load ends. At rate code 2 a load is 74 beats, which take
+at least 74 ``clk`` cycles (148 at 64 lanes) and longer when the channel stalls, so APB
+interconnect time-outs must allow for it.
 
 ----------------------------
 5. Generator loading at boot
@@ -184,6 +185,12 @@ the ``cw_*`` pins the encoder column in the east half, so the read buffers
 belong below the first and the write buffers below the second. The
 host-side ports on the north edge have 500 ps, and the APB ports on the east
 edge 5 ns.
+
+The soft input has no buffer. A codeword of 74 beats takes at least 74 cycles
+to load (148 at 64 lanes, where ``soft_ready`` is high in every other cycle at
+most), and the read buffers must hold their beats until each is taken.
+``soft_ready`` stays low from the last beat of a codeword until its last
+decoded beat has been sent on the north edge.
 
 The block is placed in its own orientation or mirrored about its vertical
 axis, so that the south edge always faces the channel. No top-level cell may

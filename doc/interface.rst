@@ -17,8 +17,10 @@ data to the host side (north edge). The encoder takes data from the host side
 and returns the codeword to the flash side. The APB port (east edge) reaches
 the register file, the LLR tables and the generator memory. Every stream runs
 on ``clk`` at 1.0 GHz and the APB port on ``pclk`` at 100 MHz, asynchronous to
-``clk``. The top-level parameter ``LANES`` (128 or 64) changes no port or
-register.
+``clk``. The top-level parameter ``LANES`` is 128 in this block, and 64 is
+also legal. It changes no port or register, only timing. At 64 lanes
+``soft_ready`` is high in every other cycle at most, and decoding takes about
+twice as many cycles.
 
 The codes, the decoder arithmetic and the schedule are specified in the LDPC
 Codec Block Specification, which this document cites by section.
@@ -79,9 +81,10 @@ Port            Dir  Width  Clock  Budget  Meaning
 ``dec_valid``   out  1      clk    500 ps  a beat is offered
 ``dec_ready``   in   1      clk    500 ps  the receiver can take a beat
 ``dec_data``    out  128    clk    500 ps  on beat j, hard decision of data bit 128j + b at bit b
-``dec_last``    out  1      clk    500 ps  beat 63, or the single error beat
-``dec_status``  out  16     clk    500 ps  status of the codeword (section 4.3), checked with
-                                           ``dec_last``
+``dec_last``    out  1      clk    500 ps  beat 63, or the single error beat, valid with
+                                           ``dec_valid``
+``dec_status``  out  16     clk    500 ps  status of the codeword (section 4.3), valid with
+                                           ``dec_valid``, checked with ``dec_last``
 ==============  ===  =====  =====  ======  ===========================================================
 
 2.4 Encoder input (north)
@@ -152,10 +155,10 @@ The four streams follow one valid/ready protocol on ``clk``:
   the beat is transferred. The block's outputs follow this rule, and the
   environment must follow it on the inputs.
 * A ready can be high or low in any cycle, whether or not valid is high, and
-  the receiver must not wait for valid before raising ready. A two-entry skid
-  buffer sits behind every ready that is registered.
-* While valid is low the outputs hold their last values, which carry no
-  meaning.
+  the receiver must not wait for valid before raising ready. Every ready of
+  the block is a register.
+* While valid is low the data and sideband outputs carry no meaning and can
+  change in any cycle.
 * No port takes a transfer while the logic behind it is in reset, so every
   ready of the block is low then.
 
@@ -187,8 +190,11 @@ MAX_ITER.
 
 A codeword uses the LLR table selected by ``soft_table`` with the contents in
 force, and the NORM and MAX_ITER values in force, in the cycle its first beat is
-accepted. Later register writes never change a codeword in flight. Section 8
-gives the outcome when a write and a first beat come close together.
+accepted. Later register writes never change a codeword in flight. In the
+core, an LLR table entry written in the cycle in which a first beat is
+accepted is used by that codeword, and a CTRL value written in that cycle is
+not. Section 8 gives the outcome at the APB port when a write and a first beat
+come close together.
 
 4.3 Status
 ~~~~~~~~~~
@@ -234,11 +240,14 @@ codeword.
 4.5 Back-pressure
 ~~~~~~~~~~~~~~~~~
 
-One codeword is decoded at a time. The next codeword is loaded only after the
-last beat of the one before has been sent, and until then ``soft_ready`` holds
-it back, apart from the beats that the input buffer can take. ``dec_ready`` low
-holds the output. No beat is lost or repeated under back-pressure on either
-side.
+One codeword is decoded at a time, and the soft input has no buffer.
+``soft_ready`` is a register. It is high while the decoder is idle or loading,
+until the beat with ``soft_last`` has been taken, and then low while the
+codeword is decoded and sent. The next codeword is accepted only after the last
+output beat of the one before, error beats included, has been sent. At 64
+lanes ``soft_ready`` is high in every other cycle at most, so a load takes two
+cycles a beat. ``dec_ready`` low holds the output. No beat is lost or repeated
+under back-pressure on either side.
 
 ---------------------------
 5. Encoder input and output
@@ -255,7 +264,8 @@ data beat of a codeword with a legal rate is forwarded on ``cw_*`` with
 layout as the soft input takes it, one block-column a beat.
 
 With no back-pressure, the time from the first data beat accepted to the last
-parity beat sent is at most 900 cycles at rate code 2.
+parity beat sent is at most 900 cycles at rate code 2. The workload run of the
+testbench measures 869 cycles.
 
 5.2 Ready
 ~~~~~~~~~
@@ -265,8 +275,13 @@ parity beat sent is at most 900 cycles at rate code 2.
 * GEN_VALID is clear. This includes the middle of a codeword, which then holds
   at its next beat until GEN_VALID is set again.
 * The beat with ``enc_last`` has been accepted and the codeword's last
-  ``cw_*`` beat has not yet been sent.
-* Back-pressure on ``cw_ready`` has filled the forwarding registers.
+  ``cw_*`` beat has not yet been sent. ``enc_ready`` is low from the cycle
+  after the beat with ``enc_last``.
+* The codeword output, which holds four beats (the port register and a skid
+  buffer of three entries), would be full with the beats that can still arrive.
+
+``enc_ready`` is a register, computed from the encoder's own registers and from
+``enc_last`` of a beat being accepted.
 
 5.3 Framing and rate errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,6 +321,11 @@ An access ends with ``apb_pslverr`` 1, and changes nothing, in these cases:
   codeword is in the encoder
 * any access while the core is in reset, as seen through the synchronized
   core-ready level, and an access pending when that level falls
+
+After a core reset the core-ready level rises only once the core has seen the
+request low. With no request pending that is about three ``clk`` cycles and
+two ``pclk`` cycles after ``rst_n`` rises, and an access that starts before
+then ends with ``apb_pslverr``.
 
 An LLR table write during a decoder load waits with ``apb_pready`` low until
 the load has ended, and then completes normally.
@@ -364,13 +384,22 @@ STATUS. Decoder busy is 1 while a codeword is being loaded, decoded or sent,
 error codewords included. Encoder busy is 1 from the first beat of a codeword
 accepted until its last ``cw_*`` beat has been sent. Bit 2 mirrors GEN_VALID.
 
-DEC_ERRORS and ENC_ERRORS count error beats. DEC_COUNT counts codewords that
-ended in a decoded or failed status, and its upper half counts those that
-failed. ITER_CYCLES holds iteration lengths in ``clk`` cycles, measured as in
-section 6.6 of the specification, so each equals the reference model's beat
-count times 128 / LANES. The lower half keeps the longest since the last clear
-and the upper half the last one. Every 16-bit counter field wraps from 0xFFFF
-to 0.
+DEC_ERRORS counts decoder error codewords, each when its error beat is queued
+for output. ENC_ERRORS counts encoder error codewords, each when the beat that
+ends it is accepted. DEC_COUNT counts codewords that ended in a decoded or
+failed status, each when decoding ends and before its first output beat is
+sent, and its upper half counts those that failed.
+
+ITER_CYCLES holds iteration lengths in ``clk`` cycles, measured as in section
+6.5 of the specification, so each equals the reference model's beat count
+times 128 / LANES. Only iterations are counted, and neither a verify pass nor
+the last iteration of a codeword that fails. A length is recorded once the
+pass after the iteration is known to run. The lower half keeps the longest
+since the last clear and the upper half the last one.
+
+Every 16-bit counter field wraps from 0xFFFF to 0. A clearing write and an
+event in the same ``clk`` cycle leave the count at 1, and ITER_CYCLES then
+holds the new length in both halves.
 
 LLR_t_x. Entry x of table t as 6-bit two's complement. A write stores the
 6 bits as given and a read returns them, so 0x20 (-32) reads back as 0x20. The
@@ -412,8 +441,8 @@ the testbench must accept both.
 |                                          | generator words unchanged, because generator writes stay refused   |
 |                                          | while it is in the encoder.                                        |
 +------------------------------------------+--------------------------------------------------------------------+
-| Counter event and a clearing write in    | The order is free, so the field reads 0 or 1 afterwards.           |
-| the same cycle                           |                                                                    |
+| Counter event and a clearing write in    | The event counts after the clear, so the field reads 1 afterwards, |
+| the same ``clk`` cycle                   | and ITER_CYCLES holds the new length.                              |
 +------------------------------------------+--------------------------------------------------------------------+
 | Register read while traffic runs         | Returns the value of one ``clk`` cycle between the setup cycle and |
 |                                          | ``apb_pready``.                                                    |
@@ -463,10 +492,11 @@ keeps running with its registers, and no stream notices the reset.
 
 The control outputs ``soft_ready``, ``enc_ready``, ``dec_valid``, ``cw_valid``,
 ``apb_pready`` and ``apb_pslverr`` are known from the first rising edge of
-their clock in reset, and a four-state simulation checks it. The data and
-sideband outputs (``dec_data``, ``dec_last``, ``dec_status``, ``cw_data``,
-``cw_last``, ``cw_error`` and ``apb_prdata``) come from registers without a
-reset and can be unknown until they first carry a beat or a read.
+their clock in reset, and a four-state simulation checks it. ``cw_last`` and
+``cw_error`` are 0 and ``apb_prdata`` is 0 from that edge as well. The data and
+sideband outputs ``dec_data``, ``dec_last``, ``dec_status`` and ``cw_data``
+come from registers without a reset and can be unknown until they first carry
+a beat.
 
 9.4 Outcomes at and after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,10 +512,10 @@ The outcome of each reset case at the ports is listed below.
 | ``rst_n`` during an APB access           | An access still pending when the synchronized core-ready level     |
 |                                          | falls ends with ``apb_pslverr``.                                   |
 +------------------------------------------+--------------------------------------------------------------------+
-| Access in the first cycle after          | An access whose setup cycle begins within four ``pclk`` cycles     |
-| ``rst_n`` ends                           | after ``rst_n`` rises ends either with ``apb_pslverr`` and no      |
-|                                          | effect, or normally (the order is free). A later access completes  |
-|                                          | normally.                                                          |
+| Access in the first cycle after          | An access that starts within about two ``pclk`` cycles and three   |
+| ``rst_n`` ends                           | ``clk`` cycles after ``rst_n`` rises ends either with              |
+|                                          | ``apb_pslverr`` and no effect, or normally (the order is free). A  |
+|                                          | later access completes normally.                                   |
 +------------------------------------------+--------------------------------------------------------------------+
 | Soft or encoder beat in the first cycle  | The beat is held until ``soft_ready`` or ``enc_ready`` rises, and  |
 | after ``rst_n`` ends                     | is then taken as the first beat of a new codeword.                 |

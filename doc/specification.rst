@@ -27,9 +27,8 @@ a status word to the host side.
 
 The core runs on ``clk`` at 1.0 GHz in ASAP7 and the APB port on ``pclk`` at
 100 MHz, asynchronous to ``clk``. The block is implemented flat as one level
-with 14 SRAM macros and about 50,000 placed cells. A hierarchy would add
-partition budgets and abstract views without shortening the flow for a block of
-this size.
+with 14 SRAM macros. A hierarchy would add partition budgets and abstract views
+without shortening the flow for a block of this size.
 
 The main figures of the block are listed below.
 
@@ -42,18 +41,24 @@ Rates                          3, with 6, 8 or 10 parity block-rows
 Column weight                  4 (data), 3 (parity)
 Core clock                     ``clk``, 1.0 GHz
 APB clock                      ``pclk``, 100 MHz, asynchronous to ``clk``
-Decoder lanes (``LANES``)      128 (64 allowed after trial synthesis)
-Iteration at M = 10            at most 380 cycles (680 cycles at 64 lanes)
+Decoder lanes (``LANES``)      128 (64 is also legal)
+Iteration at M = 10            at most 380 cycles at 128 lanes, 680 at 64
 Encoding at M = 10             at most 900 cycles a codeword
 SRAM macros                    14
-Placed cells                   about 50,000
+Placed cells                   target about 50,000, not met (section 3)
 =============================  ==============================================
 
 The parameter ``LANES`` sets how many check rows the decoder updates in a
-cycle. Its legal values are 128 and 64, and both must pass the testbench.
-After the first synthesis it is set to whichever value brings the placed cell
-count nearer 50,000. Ports, registers and the outcome of every meeting of
-requests are specified in the LDPC Codec Interface document.
+cycle. Its legal values are 128 and 64, and the testbench passes at both.
+``LANES`` is 128. Run 008 placed the same RTL at 107,968 cells with 128 lanes
+and at 104,680 cells with 64 lanes, so 64 lanes comes nearer 50,000 by 3%. At
+64 lanes, however, a beat takes two cycles, so the layer loop takes 16 cycles
+beyond the layer length against the 8 that the requirements allow, and the
+longest iteration at M = 10 is 616 cycles, against 680. At 128 lanes the loop
+takes 8 cycles beyond the layer length and the longest iteration is 308 cycles,
+against 380 (run 008). 128 lanes meets every bound, so it was chosen.
+Ports, registers and the outcome of every meeting of requests are specified in
+the LDPC Codec Interface document.
 
 --------
 2. Codes
@@ -119,7 +124,7 @@ M     Layer degrees (in decoding order)           Longest layer
 
 The position of an edge in its layer therefore needs 6 bits at M = 6 and
 M = 8. At M = 10 no layer is more than one edge shorter than the layer before
-it, which keeps the held-state stall of section 6.3 small.
+it, which keeps the held-state stall of section 6.2 small.
 
 2.4 Girth and invertibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,7 +133,8 @@ Every rate must be free of 4-cycles, and the shift search aims at girth 8. A
 4-cycle through block-rows a and b and block-columns j and k exists when
 s(a, j) - s(b, j) + s(b, k) - s(a, k) = 0 mod 128. The construction script
 reports the girth of each rate and records it in the generated code
-description.
+description. The committed code has girth 6 at every rate, so it is free of
+4-cycles but does not reach the aim of 8.
 
 The parity part Hp must be invertible over GF(2). Hp is invertible exactly
 when its determinant over the ring of 128 x 128 circulants is a unit. Because
@@ -208,31 +214,47 @@ edge. The cyclic shift network follows the QC shift networks of (A Novel Method
 of Constructing Quasi-Cyclic RS-LDPC Codes for 10GBASE-T Ethernet, sections I
 and IV), at 128 lanes.
 
-The units are listed below, one module per file, with the cell counts planned
-at 128 lanes. The counts are estimates until the first synthesis, which records
-both lane counts.
+The units are listed below, one module per file. The planned cell counts are
+those of the block plan at 128 lanes. The synthesized counts come from
+synthesis of each unit on its own at the slow corner, at 128 lanes.
 
-====================  ==================================================================  ==========
-Unit                  Function                                                            Cells
-====================  ==================================================================  ==========
-``dec_llr_map``       soft-input register, four tables of eight 6-bit LLRs, 128 look-ups  5,000
-``dec_posterior``     two banks of three ``ldpc_sram_64x256``                             2,000
-``dec_shifter``       128-lane cyclic shift of 6-bit values, two stages                   6,500
-``dec_lane``          check row: message recovery, minimum search, update (x LANES)       24,000
-``dec_v2c_buffer``    five ``ldpc_sram_64x256``, two messages a word                      3,000
-``dec_check_state``   two ``ldpc_sram_256x256``, state and signs, arbitrated              1,500
-``dec_sequencer``     schedule tables, stored rotations, stalls, passes                   4,500
-``dec_output``        hard decisions, de-rotation, ``dec_*`` port and status              1,500
-``enc_accumulate``    four 128-bit rotators and M parity accumulators                     6,000
-``enc_multiply``      dense circulant multiply, 16 generator bits a cycle                 5,000
-``enc_output``        ``cw_*`` port, data pass-through then parity                        500
-``cfg_apb``           APB slave, crossing into ``clk``, registers, generator loading      2,000
-====================  ==================================================================  ==========
+====================  ==================================================================  =======  ===========
+Unit                  Function                                                            Planned  Synthesized
+====================  ==================================================================  =======  ===========
+``dec_llr_map``       soft-input register, four tables of eight 6-bit LLRs, 128 look-ups  5,000    6,930
+``dec_posterior``     two banks of three ``ldpc_sram_64x256``                             2,000    2,379
+``dec_shifter``       128-lane cyclic shift of 6-bit values, two stages                   6,500    9,585
+``dec_lane``          check rows: message recovery, minimum search, update (x LANES)      24,000   36,350
+``dec_v2c_buffer``    five ``ldpc_sram_64x256``, two messages a word                      3,000    2,588
+``dec_check_state``   two ``ldpc_sram_256x256``, state and signs, arbitrated              1,500    7,297
+``dec_sequencer``     schedule tables, stored rotations, stalls, passes                   4,500    11,854
+``dec_output``        decoded-output queue, ``dec_*`` port and status                     1,500    1,658
+``enc_accumulate``    four 128-bit rotators and M parity accumulators                     6,000    11,500
+``enc_multiply``      dense circulant multiply, 16 generator bits a cycle                 5,000    5,600
+``enc_output``        ``cw_*`` port, data pass-through then parity                        500      1,600
+``cfg_apb``           APB slave, crossing into ``clk``, registers, generator loading      2,000    1,650
+====================  ==================================================================  =======  ===========
 
-The sum is about 61,000 cells at 128 lanes and about 52,000 at 64 lanes. The
-saving at 64 lanes is smaller than half the lane cells, because the three
-13-bit states of every check row (running, held for phase 2, and old) stay at
-128 rows whatever the lane count.
+The plan's sum was about 61,000 cells at 128 lanes and 52,000 at 64 lanes. The
+decoder units add up to about 78,600 cells and the encoder to about 18,900.
+The whole block synthesized to 101,936 cells at 128 lanes and 94,688 at 64 lanes
+at first (run 002), and the current RTL synthesizes to about 98,000 and 93,000
+(run 008). It places at 107,968 and 104,680 cells (runs 007 and 008), so the
+placed target of about 50,000 cells is not met. The excess has four causes:
+
+* Every check row keeps four 13-bit states: running, held for phase 2, old,
+  and the staging buffer that the old-state prefetch fills (section 6.3). The
+  plan counted three and left the staging buffer out.
+* The 768-bit posterior path and the 1280-bit message path are registered at
+  every pipeline stage.
+* The library's scan-capable flip-flop has only an inverted output, so most of
+  the about 19,800 registers (run 002) carry an inverter.
+* Most registers have an enable multiplexer.
+
+Halving the lanes therefore saves little. At 64 lanes each lane serves two
+check rows, so the row states stay at 128 rows, and the pipeline registers and
+the sequencer's tables stay the same. The 64-lane block places 3,300 cells
+fewer than the 128-lane one (run 008).
 
 ``ldpc_decoder`` and ``ldpc_encoder`` group the units of each datapath, and
 ``ldpc_codec`` instantiates them with ``cfg_apb`` and the two reset
@@ -297,8 +319,8 @@ the upper entry of the last pair is not used.
 The check state of a layer is the final state of each of its 128 check rows
 and the sign of each of its edges, kept for the next iteration.
 
-The state of check row r is 13 bits: min1 at [2:0], min2 at [5:3], pos at
-[11:6] and the sign product sp at [12]. The 128 row states of a layer form a
+The state of check row r is 13 bits: min1 at [2:0] and min2 at [5:3], both
+scaled by NORM (section 5.2), pos at [11:6] and the sign product sp at [12]. The 128 row states of a layer form a
 1664-bit vector with row r at bits [13r + 12 : 13r]. It is stored as seven
 words, word w holding bits [256w + 255 : 256w] and the upper 128 bits of word
 6 unused. The state words of layer l are at addresses 7l to 7l + 6.
@@ -379,7 +401,10 @@ pos = e and m = min1 otherwise, the magnitude is floor(m x NORM / 8), R is its
 negative when sp XOR sign(Q5) is 1, and P_new = Q5 + R saturated to -31 to +31.
 P_new is written back in lane order, so the column's stored rotation becomes
 the edge's shift. The final state and the Q5 signs of every edge are stored for
-the next iteration.
+the next iteration. The decoder stores min1 and min2 already scaled, as
+floor(m x NORM / 8), so phase 2 and the next iteration need no multiplier. This
+gives the same messages as scaling on every use, because NORM is fixed for the
+codeword.
 
 The min-sum form with a 4-bit message (sign and 3-bit magnitude) and a
 normalization of NORM / 8 follows the layered min-sum of (FPGA Verification of
@@ -410,12 +435,16 @@ specifies for writes that meet a codeword.
 6. Decoder schedule
 -------------------
 
-The reference model counts this schedule exactly, and the RTL follows it. Time
-in the layer loop counts in beats. A beat is one cycle at 128 lanes and two
-cycles at 64 lanes (section 6.7).
+The decoder schedule is specified beat by beat in the LDPC Codec Decoder
+Schedule document, which the RTL and the reference model follow exactly. This
+section summarizes it. A beat is one cycle at 128 lanes and two cycles at 64
+lanes, where the lanes take rows 0 to 63 in one cycle and rows 64 to 127 in the
+other. Every rule is given in beats and holds at both lane counts, and every
+memory keeps whole words. Beat 0 is the read of the first edge of iteration 1,
+and odd and even beats are counted from there.
 
-6.1 Pipeline of an edge
-~~~~~~~~~~~~~~~~~~~~~~~
+6.1 Edge pipeline and phase 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Edge k of a layer is read at beat R_k and passes the steps below.
 
@@ -424,146 +453,143 @@ Beat      Step
 ========  ============================================================================
 R_k       posterior read issued to the column's bank and address
 R_k + 1   macro output registered
-R_k + 2   shifter stage 1 registered
-R_k + 3   shifter stage 2 registered, in lane order
-R_k + 4   Q, sign and mag3 registered, from the old state and stored sign, and the syndrome
+R_k + 2   shifter stage 1 registered (rotation by multiples of 8 lanes)
+R_k + 3   shifter stage 2 registered (rotation by 0 to 7 lanes), in lane order
+R_k + 4   Q, its sign and magnitude, and the syndrome of each row
 R_k + 5   running state updated
 ========  ============================================================================
 
-The shift applied to edge k is (s - t) mod 128, where s is the edge's shift and
+The shift applied to an edge is (s - t) mod 128, where s is the edge's shift and
 t the column's stored rotation. The sequencer keeps the stored rotation of
 every column (74 x 7 bits) and updates it at each posterior write, so load,
-decode, the verify pass and output all form their shifts by the same rule.
+decode, the verify pass and output form their shifts by the same rule.
 
-6.2 Phase 2 and write-back
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The final state of a layer moves to the held state at the end of beat
+R_last + 5, with its magnitudes scaled by NORM (section 5.2). Phase 2 starts
+at T_0, the first odd beat at or after R_last + 4. Message pair j is read at
+T_0 + 2j, and edge k is written back at W_k = T_0 + 3 + k in the rotation of
+its edge. Pairs are written on even beats and read on odd beats, so the message
+buffer never takes a read and a write in one beat. When no stall falls inside
+a layer, edge 0 is written back d + 6 or d + 7 beats after its read, and every
+later edge sooner after its own, so the layer loop spans at most d + 8 beats
+counted inclusively. The RTL asserts in every layer that edge 0 is written back
+at most L + 8 beats after its read, where L is the span of the layer's reads in
+beats.
 
-Beats are counted by a free-running counter. For a layer whose last edge is
-read at R_last, T_0 is the first odd beat at or after R_last + 4. Pair j is
-read at T_j = T_0 + 2j and registered at T_j + 1. P of edge 2j is formed at
-T_j + 2 and written at T_j + 3, and P of edge 2j + 1 is formed at T_j + 3 and
-written at T_j + 4, so edge k is written at W_k = T_0 + 3 + k. The first pair
-read does not need the final state, which moves to the held state at the end of
-beat R_last + 5. Pairs are written on even beats only, on the first even beat
-after the Q of both edges exist, and read on odd beats only.
-
-Without stalls inside a layer the write-back of every edge falls d + 6 or
-d + 7 beats after its read, so the loop spans at most d + 8 beats counted
-inclusively, as the requirements allow. The RTL asserts that the first pair
-read of every layer falls at most 5 beats after the read of its last edge, a
-form of the rule that stays exact when stalls fall inside a layer.
-
-6.3 Stall reasons
+6.2 Stall reasons
 ~~~~~~~~~~~~~~~~~
 
-Edges are read in list order, at most one a beat, and the first edge of a layer
-is read after the last edge of the layer before it. Edge k is read at the first
-beat R that meets the four conditions below, and no other reason may delay a
-read.
+Edges are read in list order, at most one a beat, across layers and passes. An
+edge is read in the first beat R that meets the five rules below, and no other
+reason delays a read. A stall beat is counted against the first rule that
+fails.
 
-1. Column. Every earlier write of the edge's column falls at a beat before R.
-2. Bank. No posterior write at beat R falls in the column's bank. Writes never
-   move.
+1. Column. Every write-back of the edge's column by an earlier layer falls in a
+   beat before R.
+2. Bank. No posterior write falls in beat R in the bank of the column.
 3. Held state. The last edge of a layer is read at R >= T_0' + d' - 4, where
-   T_0' and d' belong to the layer before. Two phase 2 streams then never
-   overlap, including when a shorter layer follows a longer one.
-4. Check state. For the first edge of a layer in iteration 2 or later, all
-   seven old-state words have arrived (section 6.4). For an edge that completes
-   a sign word or the layer's state, the write buffer of its macro has room for
-   those words.
+   T_0' and d' belong to the layer before it. Two phase 2 streams then never
+   overlap, also when a shorter layer follows a longer one. A layer of a verify
+   pass has its T_0 as if it had a phase 2.
+4. Check state. For the first edge of a layer that reads check state, the
+   read of the seventh old-state word (section 6.3) has been issued by beat R.
+5. Message pair. In an iteration, the unpaired last edge of a layer of odd
+   degree is read at least two beats after the edge before it. The last full
+   pair has then gone to the message buffer and its signs to the check state
+   before the unpaired edge takes the pair register.
 
-The model counts every stall beat under its reason.
+6.3 Check-state access
+~~~~~~~~~~~~~~~~~~~~~~
 
-6.4 Check-state access and arbitration
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Iteration i writes check-state macro (i mod 2) and reads macro
+((i - 1) mod 2), and iteration 1 reads nothing. Layer 0 of every pass after the
+first reads check state from the macro that the pass before it wrote, because
+the kind of that pass is not yet known when it starts (section 6.4). Each macro
+takes one access a beat, granted in the order of the table below.
 
-Iteration i writes check-state macro (i mod 2) and reads macro ((i - 1) mod 2),
-and iteration 1 reads nothing. Each macro takes at most one access a beat, with
-the priority below:
+================  ==============================================================
+Access            Beat
+================  ==============================================================
+sign read j       R_2j + 1, in a layer that reads check state
+sign write j      ready at R_2j+1 + 6 in an iteration (R_d-1 + 6 for an unpaired
+                  last edge), written in that beat, or in the next beat when a
+                  sign read of the same macro takes it
+state write       seven words straight from the held state, one a beat, from
+                  R_last + 7 in an iteration
+state prefetch    seven words of the next layer that reads check state, into a
+                  staging buffer, from R_0 + 6 of the current layer
+================  ==============================================================
 
-1. Sign read. Sign word j of a layer is read at R_2j + 1. It is never delayed,
-   and its halves travel with edges 2j and 2j + 1.
-2. State prefetch. The seven old-state words of the next layer are read into a
-   staging buffer in free beats of their macro, from beat R_0 + 4 of the
-   current layer, when the staging buffer has moved to the old-state register.
-   The last of them must be read by beat R_0 + 2 of the next layer.
-3. Write. A sign word is queued at R + 5 of the edge that completes it (the
-   odd edge, or the last edge of an odd layer), and the seven state words at
-   R_last + 6. Each macro has a write buffer of 8 words, which drains in beats
-   when that macro is not read.
+The check state needs no write buffer. A waiting sign word stays one beat at
+most in the write-data register of its macro, because sign reads of one macro
+are never in consecutive beats. The seven state words of a layer are all
+written before the next layer's held state is due. The RTL asserts both facts,
+and the reference model counts no check-state stall at any rate.
 
-Near an iteration boundary the last layers of iteration i write the macro from
-which the first layers of iteration i + 1 read. Reads go first there, and any
-stall that remains is counted under reason 4.
-
-6.5 Passes, verify pass and stopping
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The read stream runs through the passes of a codeword without a gap other than
-stalls. The first layer of a pass follows the last layer of the pass before by
-the rules of section 6.3. Every syndrome of a pass is known by beat R_0 + 3 of
-the first layer of the next pass, before that layer writes or queues anything,
-so the sequencer decides there whether the new pass is an iteration or a verify
-pass, or whether decoding has ended. Reads made before that beat have no
-effect if the pass is not needed.
-
-Because the kind of pass is not known at its first read, the first edge of any
-pass that follows an iteration waits for the old-state prefetch under reason 4.
-This costs no beat in practice, since that prefetch reads the macro that the
-last layer of the iteration does not read, and the last layer has more than
-seven edges.
-
-A verify pass reads posteriors and forms syndromes only. It reads and writes no
-check state and writes no posterior or message. Stall reasons 1 and 2 apply to
-the writes of the iteration before it. Each of its layers still counts for
-reason 3 as if it had a phase 2, so it runs through the same phase 2 sequence
-with its writes suppressed. When decoding ends, output begins once every
-write-back of the last iteration has been made.
-
-6.6 Iteration cycles and budget
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The length of an iteration is counted from the read of the first edge of layer
-0 in one pass to the read of the first edge of layer 0 in the next pass of the
-same codeword, and converted to cycles. Every such interval is measured, the
-one that starts with a verify pass included, and the last pass of a codeword is
-not measured. The register ITER_CYCLES keeps the longest length since it was
-cleared and the last one, and the reference model reports the longest of each
-codeword by the same rule.
-
-At M = 10 an iteration is 286 edge beats plus stalls and must not exceed 380
-cycles, so stalls may take 94 cycles an iteration, 9.4 a layer. The
-construction script orders the edges of each layer and assigns banks to keep
-the four stall kinds within this budget, and the reference model gives the
-count of each rate with every stall kind itemized. The longest iteration of the
-sustained workload run (``FIGURE iteration_cycles``) is the figure that is
-measured against 380.
-
-6.7 The 64-lane variant
+6.4 Passes and stopping
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At 64 lanes a beat is two cycles. The lanes take rows 0 to 63 in the first
-cycle of a beat and rows 64 to 127 in the second, and every memory keeps the
-access plan of sections 6.1 to 6.4 in beats, with whole words. The check-row
-states stay at 128 rows. Cycle figures are beats times two. The bound of 680
-cycles is 340 beats, so stalls may take 54 beats an iteration at M = 10,
-against 94 at 128 lanes.
+The next pass starts as soon as the read order allows, before the syndrome of
+the last layer of the current pass is known. That syndrome is known at the end
+of beat R_last + 5 and resolves the started pass as listed below.
 
-6.8 Load and output
+=====================  ===================  ===================================
+Current pass           Every layer clean    Some layer dirty
+=====================  ===================  ===================================
+iteration i            verify pass of i     iteration i + 1, or failure
+verify pass of i       success              iteration i + 1, or failure
+=====================  ===================  ===================================
+
+Failure is reported when i equals MAX_ITER. The resolution falls no later than
+beat R_0 + 5 of the started pass, before its first write of any kind, and a
+started pass that decoding does not need writes nothing. A verify pass reads
+posteriors and forms syndromes only. It writes no check state, message or
+posterior, and layer 0 of it reads its signs and old state like the iteration
+that it may turn out to be and uses neither. When decoding ends, output begins
+once every write-back of the last iteration has been made.
+
+6.5 Iteration cycles and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycles of iteration i are counted from the beat of its first edge read to
+the beat of the first edge read of the next pass, times 128 / ``LANES``. Only
+iterations are counted. A verify pass and the last iteration of a codeword
+that fails have no count. The register ITER_CYCLES keeps the longest count
+since it was cleared and the last one.
+
+The reference model (``python3 model/schedule.py``) counts every beat of every
+pass. The longest iteration of each rate is listed below with its stall beats
+by rule, its length in beats and its length in cycles at each lane count.
+
+====  =====  ======  ====  ====  =====  ====  =====  =========  =========
+M     Edges  Column  Bank  Held  Check  Pair  Beats  128 lanes  64 lanes
+====  =====  ======  ====  ====  =====  ====  =====  =========  =========
+6     274    49      7     3     0      1     334    334        668
+8     280    33      7     1     0      3     324    324        648
+10    286    2       13    1     0      6     308    308        616
+====  =====  ======  ====  ====  =====  ====  =====  =========  =========
+
+The bound applies at M = 10. It is 380 cycles at 128 lanes and 680 cycles
+(340 beats) at 64 lanes, which leaves 94 and 54 stall beats against the 22
+that the model counts. The workload run measures 308 cycles at 128 lanes and
+616 cycles at 64 lanes, equal to the model (run 008).
+
+6.6 Load and output
 ~~~~~~~~~~~~~~~~~~~
 
 Load and output use the shifter while the layer loop is idle, so one codeword
 is decoded at a time. During load the beat of block-column j is mapped and
 written to the column's bank and address with rotation 0. Output reads data
 columns 0 to 63 in order, rotates each by (128 - t) mod 128 into natural order
-and sends the hard decisions, one beat a column.
+and sends the hard decisions, one beat a column, through the port register and
+a ring of three entries behind it.
 
-The decoder captures the configuration of a codeword (rate, table select, tag,
-NORM and MAX_ITER) from the cycle its first beat is accepted at the port. It
-must therefore not hold the first beat of a codeword in its input buffer across
-a configuration change while an earlier codeword is decoded. It may either keep
-``soft_ready`` low until it can take that beat, or capture the configuration
-into the buffer with the beat.
+The soft input has no buffer. ``soft_ready`` is a register, high while the
+decoder is idle or loading until the beat with ``soft_last`` is taken, and at
+64 lanes high in every other cycle only, since a beat takes two cycles. The
+configuration of a codeword (rate, table select, tag, NORM and MAX_ITER) is
+taken with its first beat, and the next codeword is accepted only after the
+last output beat of the one before has been sent.
 
 ----------
 7. Encoder
@@ -582,8 +608,15 @@ The multiply forms parity block i as the XOR over k of G(i, k) times
 accumulator k. It reads generator word GEN_BASE + i M + k once every 8 cycles
 and consumes 16 of its bits a cycle, each set bit t adding rot(accumulator k,
 t). Parity blocks are formed in order of i, and each is sent as soon as it is
-complete. The codeword leaves as the 64 data beats followed by the M parity
-beats, ``cw_last`` on the last.
+complete. A block is started only when the output has room for its parity
+beat, so the multiply never stops inside a block. The codeword leaves as the 64
+data beats followed by the M parity beats, ``cw_last`` on the last.
+
+The codeword output holds four beats, in the port register and a skid buffer of
+three entries. ``enc_ready`` is a register, computed from the beats held or
+reserved, the beat in the rotator stage and ``enc_last`` of a beat being
+accepted, so that every beat that can still arrive after it falls finds an
+entry.
 
 7.2 Cycle budget
 ~~~~~~~~~~~~~~~~
@@ -603,8 +636,10 @@ M     Input  Multiply  Parity  Total  Left for pipeline
 At M = 10 the pipeline may therefore add at most 26 cycles to meet the bound of
 900. The encode time is measured from the first data beat accepted to the last
 parity beat sent, with no back-pressure, and the sustained workload run prints
-it as ``FIGURE encode_cycles``. The next codeword is accepted once the last
-beat of the current one has been sent.
+it as ``FIGURE encode_cycles``. It is 869 cycles at M = 10 at either lane count
+(workload run), less than the total above because every parity beat but the
+last leaves while the multiply goes on. The next codeword is accepted once the
+last beat of the current one has been sent.
 
 7.3 Generator protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,12 +706,17 @@ The only data crossing carries APB accesses into ``clk`` by a four-phase
 request and acknowledge through ``ldpc_sync``. The address, write data and read
 data are held stable while they cross. A second synchronized level tells the
 ``pclk`` side that the core is out of reset. While it is low every access ends
-with PSLVERR, and an access pending when it falls ends with PSLVERR. The core
-takes a request only after it has seen the request low once since its own
-reset ended, so no request is taken twice. The ``pclk`` side raises no new
-request until the acknowledge is low, and it starts an access on ``apb_psel``
-whether or not ``apb_penable`` is already high, so an access that began while
-its logic was still in reset is served.
+with PSLVERR, and an access pending when it falls ends with PSLVERR. After a
+core reset the level stays low until the core has seen the request low, so the
+core never takes a request twice. The ``pclk`` side raises no new request until
+the acknowledge is low, and it starts an access on ``apb_psel`` whether or not
+``apb_penable`` is already high, so an access that began while its logic was
+still in reset is served.
+
+``ldpc_sync`` has no reset, so its output follows the far side as soon as the
+reset of its own domain ends. The held address, write flag and write data on
+the ``pclk`` side have no reset either, so an APB reset cannot change them
+while the core may still be taking the request.
 
 --------
 9. Modes
@@ -730,10 +770,11 @@ fakeram_256x128     16.72 x 84.00    1      1,404
 Total                                14     24,107
 ==================  ===============  =====  ===========
 
-With about 10,000 um2 of cells the core is (10,000 + 24,107) / 0.52, about
-65,600 um2, for example 259 um x 253 um, inside the allowed aspect of 1 to 1.3.
-The cell area comes from the first synthesis with scan, and the final outline
-is added here at RTL freeze.
+The plan assumed about 10,000 um2 of cells, which gives (10,000 + 24,107) / 0.52,
+about 65,600 um2, for example 259 um x 253 um. The current RTL at 128 lanes
+places 16,031 um2 of cells in a core of 75,625 um2, 275 um on a side
+(run 007), inside the allowed aspect of 1 to 1.3. The final outline is added
+here at RTL freeze.
 
 11.2 Regions
 ~~~~~~~~~~~~
@@ -757,8 +798,10 @@ E       48          encoder from ``enc_*`` (north) to ``cw_*`` (south), APB logi
 G       17          generator macro on the east edge, pins west, in the south half
 ======  ==========  ===========================================================================
 
-The widths add up to 257 um. Columns A and B each stack five macros of
-46.8 um (234 um) and column C stacks 214.8 um, all within the 253 um height.
+The widths add up to 257 um. In a wider core the logic columns L and E share
+the extra width in proportion to their widths above. Columns A and B each stack
+five macros of 46.8 um (234 um) and column C stacks 214.8 um, all within the
+core height.
 The macros block M1 to M4 only, so the wide buses to L cross columns B and C on
 M5 and M6. The 10 um channel gives the pins of CS0, CS1 and V4 room to leave on
 M4 and climb to M6. Narrow channels between macros hold no standard cells, and
@@ -910,8 +953,11 @@ arrival from the pins is bounded, to one ``clk`` period.
 
 A same-cycle path from ``enc_valid`` (north, 500 ps) to ``cw_valid`` (south,
 400 ps) would leave 70 ps for 259 um of wire and logic, which is why no
-combinational path joins two ports. A ready that must be registered uses a
-two-entry skid buffer.
+combinational path joins two ports. Every ready is a register. ``soft_ready``
+needs no buffer behind it, because it falls in the cycle after the beat with
+``soft_last`` is taken. ``enc_ready`` has the four-beat output of section 7.1
+behind it, and ``dec_ready`` only enables the decoded-output port register and
+the ring behind it (section 6.6).
 
 14.5 Crossing paths
 ~~~~~~~~~~~~~~~~~~~
@@ -931,68 +977,106 @@ acknowledge that qualifies them is seen.
 A bit-exact reference model comes before the RTL. It implements sections 5 and
 6, generates the test vectors from seeded noise and counts the beats of every
 pass. The self-checking top-level testbench is written from this specification
-and the interface document by a different author than the RTL, and it checks
-every output beat against the model. Its runs are listed below.
+and the interface document by a different author than the RTL. It checks every
+output beat and status against the model, and every ready and valid against
+the reset rules. Each run is one simulation, chosen by its test name and seed,
+and the runs are listed below.
 
-================  ==================================================================  ===============
-Run               Covers                                                              Findings
-================  ==================================================================  ===============
-``workload``      sustained decoding at M = 10 with encoding alongside, prints the    R3, R10
-                  longest iteration and encode time, gives the activity for power
-``rates``         random nonzero data at all three rates against the model, stops by  R1, R2, R4
-                  the verify pass, a dirty verify pass, min1 beyond position 31
-``backpressure``  random back-pressure on every output and gaps on every input        R10
-``apb``           every register, generator loading, writes of NORM, MAX_ITER, an     R7
-                  LLR table and the generator during traffic
-``core_reset``    ``rst_n`` alone in mid-traffic and during an access, an access in   R5, R8
-                  the first cycle after it, every register default read back
-``apb_reset``     ``presetn`` alone in mid-traffic and during accesses, an access in  R5
-                  the first cycle after it
-``framing``       early and missing ``soft_last`` and ``enc_last``, rate code 3,      R6
-                  each followed by a good codeword
-``failing``       codewords that end at MAX_ITER, and a failing codeword between      R1, R7
-                  good ones
-================  ==================================================================  ===============
+=================  =================================================================  ===========
+Run                Covers                                                             Findings
+=================  =================================================================  ===========
+``workload``       16 codewords at M = 10 back to back with 22 encodes alongside,     R3, R10
+                   ITER_CYCLES and encode time against their bounds, the traffic
+                   window for the power activity
+``rates``          every decoder case of the test set at all three rates (verify      R1, R2, R4
+                   pass clean and dirty, min1 beyond position 31, other NORM and
+                   tables, failing) and every encoder case, DEC_COUNT
+``backpressure``   random gaps on both inputs, random ready on both outputs, wrong    R10
+(seeds 1 and 2)    framing at random, ITER_CYCLES and the counters afterwards
+``apb``            register defaults, reads and writes, refused CTRL values,          R7
+                   read-only, unmapped and unaligned addresses, LLR tables,
+                   generator loading and GEN_ADDR wrap, generator writes refused
+                   while GEN_VALID is set or a codeword is in the encoder, STATUS,
+                   counter clears, an LLR table write held by a load, CTRL and LLR
+                   writes during traffic
+``core_reset``     ``rst_n`` alone in mid-traffic with both outputs stalled, an       R5, R8
+(seeds 1 and 2)    access pending at the reset, accesses in reset and across its
+                   end, a soft beat, an encoder beat and a read in the first cycle
+                   after it, every register default read back, both resets together
+``apb_reset``      ``presetn`` alone in mid-traffic, inside reads and writes at       R5
+(seeds 1 and 2)    several points of the access, a read and a write in the first
+                   cycle after it
+``framing``        early, missing and single-beat ``soft_last`` and ``enc_last``,     R6
+                   rate code 3, each followed by a good codeword, error beats under
+                   back-pressure, the error counters
+``failing``        codewords that end at MAX_ITER between good ones, and CTRL         R1, R7
+                   written while each is in flight
+=================  =================================================================  ===========
 
-Assertions in the RTL check that no posterior bank, message-buffer macro or
-check-state macro takes two accesses in one beat (R3, R4), and that the first
-pair read of every layer falls at most 5 beats after its last edge read (R9).
-The reference model's beat counts per rate, with every stall kind itemized,
-cover R3 and R4.
+Assertions in the RTL are checked in every run. They are listed below.
+
+======================  ===================  ============================================================
+Assertion               Unit                 Checks
+======================  ===================  ============================================================
+``a_read_write_bank``   ``dec_posterior``    no posterior read and write in the same bank in a beat
+``a_one_read``          ``dec_posterior``    no two posterior banks read in one cycle
+``a_read_write``        ``dec_v2c_buffer``   no message-buffer read and write in one beat
+``a_v2c_beats``         ``dec_sequencer``    pair reads and pair writes on different beats
+``a_pair_wait``         ``dec_sequencer``    two message pairs never wait for the same even beat
+``a_phase2_overlap``    ``dec_sequencer``    a phase 2 stream starts only after the one before has ended
+``a_write_back``        ``dec_sequencer``    edge 0 written back at most L + 8 beats after its read
+``a_column_queue``      ``dec_sequencer``    the column queue of phase 2 never overflows
+``a_write_source``      ``dec_sequencer``    load writes and phase 2 writes never meet
+``a_one_access``        ``dec_check_state``  one access a beat on each check-state macro
+``a_sign_wait``         ``dec_check_state``  a waiting sign word never meets a sign read or a new sign word
+``a_state_done``        ``dec_check_state``  a layer's state words all written before the next are due
+``a_fetch_done``        ``dec_check_state``  the prefetch of a layer ends before the next one opens
+``a_no_overflow``       ``dec_output``       the output ring never overflows
+(unnamed)               ``enc_multiply``     no generator write during a multiply
+(unnamed, two)          ``enc_output``       the skid buffer never overflows, at most four beats reserved
+======================  ===================  ============================================================
 
 The ``workload`` run prints ``FIGURE iteration_cycles N``, the longest
 iteration read from ITER_CYCLES, and ``FIGURE encode_cycles N``, the longest
 encode time from the first data beat accepted to the last parity beat sent
-with no back-pressure. The sign-off limits hold them to 380 and 900 cycles.
+with no back-pressure. The testbench holds them to the bound of the lane count
+in use (380 or 680 cycles) and to 900 cycles.
 
-15.2 Figures from runs
-~~~~~~~~~~~~~~~~~~~~~~
+15.2 Results
+~~~~~~~~~~~~
 
-Figures that depend on a run are added to the documents once that run has
-produced them. The runs that give them are listed below.
+The bench check of sign-off passes all eleven runs at 128 lanes, and also at
+64 lanes, in about 19 s of simulation. The figures measured so far are listed below with the run that
+made each.
 
-=====================================  ======================================
-Figure                                 Run
-=====================================  ======================================
-Longest iteration in cycles            testbench ``workload``
-Encode cycles                          testbench ``workload``
-Stall beats per rate and kind          reference model
-Girth of each rate                     construction script
-Cell count at 128 and 64 lanes         first synthesis
-Chain lengths                          scan insertion
-Core outline and utilization           floorplan at RTL freeze
-Congestion over columns B and C        first global route
-Skew and insertion delay               clock tree
-Static IR drop                         sign-off
-Estimated and extracted slack          final run
-=====================================  ======================================
+====================================  =========================================  ======================
+Figure                                Value                                      Run
+====================================  =========================================  ======================
+Longest iteration at M = 10           308 cycles at 128 lanes, 616 at 64 lanes   ``workload``, run 008
+Encode cycles at M = 10               869 at either lane count                   ``workload``
+Stall beats per rate and rule         section 6.5                                reference model
+Girth of each rate                    6 at every rate                            construction script
+Synthesized cells                     101,936 at 128 lanes, 94,688 at 64 lanes   run 002 (first)
+Synthesized cells, current RTL        97,612 at 128 lanes, 92,947 at 64 lanes    run 008
+Placed cells                          107,968 at 128 lanes, 104,680 at 64 lanes  runs 007 and 008
+Core area at 128 lanes                75,625 um2                                 run 007
+Setup slack after placement at SS     -12.5 ps at 128 lanes, +54.8 ps at 64      runs 007 and 008
+Global-route overflow, no clock tree  753 tracks, mostly M6 west of column B     run 007
+====================================  =========================================  ======================
+
+The remaining figures come from runs that have not been made yet: chain
+lengths (scan insertion), skew and insertion delay (clock tree), static IR drop
+(sign-off), and estimated against extracted slack (final run). The placed cell
+count misses its target of about 50,000 (section 3).
 
 15.3 Sign-off
 ~~~~~~~~~~~~~
 
 The level is ``ldpc_codec`` and its limits stand in
-``signoff/ldpc_codec.limits.toml``. The modes are ``func`` and ``shift``, and the clocks are ``clk`` and
-``pclk`` in both. The sign-off command checks the testbench on RTL and
+``signoff/ldpc_codec.limits.toml``. The modes are ``func`` and ``shift``, and
+the clocks are ``clk`` and ``pclk`` in both. The sign-off goals hold the
+iteration figure to 380 cycles, the bound at 128 lanes, and the encode figure
+to 900 cycles, which 128 lanes meets with 308 and 869 cycles. The sign-off command checks the testbench on RTL and
 netlists, equivalence, clock-domain crossings, setup and hold in every mode at
 the slow and fast corners with extracted parasitics and 5% OCV, port budgets,
 electrical rules, the layout, the power grid, static IR drop, DRC and LVS.

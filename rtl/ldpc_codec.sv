@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module ldpc_codec #(
-  parameter int LANES = 64
+  parameter int LANES = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,

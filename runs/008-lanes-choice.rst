@@ -5,9 +5,10 @@
 1. Cause
 ========
 
-``LANES`` is set to the lane count whose placed cells come nearer 50,000. Run
-007 placed the current RTL at 128 lanes, and this run placed the same RTL at 64
-lanes with the same floorplan scripts (``make place LANES=64``, six threads).
+The plan sets ``LANES`` to the lane count whose placed cells come nearer
+50,000. Run 007 placed the current RTL at 128 lanes, and this run placed the
+same RTL at 64 lanes with the same floorplan scripts (``make place LANES=64``,
+six threads).
 
 2. Results
 ==========
@@ -39,10 +40,16 @@ the model's count of 308 beats.
 3. Decision
 ===========
 
-``LANES`` is 64. Both counts meet their iteration bounds of the specification.
-The locked sign-off goal on the iteration figure states 380 cycles, the bound
-of 128 lanes, so it stands as an open item with the figure of 616 cycles
-against the specification's 680.
+``LANES`` is 128. The rule of the plan picks the lane count whose placed cells
+come nearer 50,000, which is 64 lanes by 3%. That saving does not pay for what
+64 lanes loses against the specification. A beat takes two cycles at 64 lanes,
+so the layer loop takes 8 beats, or 16 cycles, beyond the layer length where
+the requirements allow 8 cycles. Its longest iteration of 616 cycles also misses
+the locked sign-off goal of 380 cycles, although it meets the 680 that the
+requirements allow at 64 lanes. At 128 lanes the loop takes 8 cycles beyond the
+layer length and the longest iteration is 308 cycles, so every bound holds.
 
-Neither count comes near 50,000 placed cells, and that target stands open with
-its figure. Clock tree, routing and extraction were not run here.
+The testbench passes at both lane counts, and the flow takes either
+(``LANES=64`` gives the flow variant ``lanes64``). Neither count comes near
+50,000 placed cells, and that target stands open with its figure. Clock tree,
+routing and extraction were not run here.
