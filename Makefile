@@ -38,8 +38,15 @@ early: $(LAYOUT_DONE)/place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+.PHONY: check-placed
+check-placed: $(LAYOUT_DONE)/place
+	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def \
+	  openroad -exit $(PROJECT)/scripts/check_placed.tcl > $(RESULTS)/check_placed.log 2>&1 \
+	  || { grep -E "FAIL|check_placed" $(RESULTS)/check_placed.log; exit 1; }
+	grep -E "check_placed" $(RESULTS)/check_placed.log
+
 .PHONY: ci
-ci: generated bench place eqcheck early check-floorplan
+ci: generated bench place eqcheck early check-floorplan check-placed
 
 # ------------------------------------------------------------------------------
 # Help
@@ -52,3 +59,4 @@ help:
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make eqcheck     placed netlist against the RTL"
 	@echo "make early       early sign-off of constraints and taps on the placed DEF"
+	@echo "make check-placed  legal placement, macros and supply connections of the placed DEF"
