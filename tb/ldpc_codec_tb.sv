@@ -1200,10 +1200,17 @@ module ldpc_codec_tb;
     apb_check(ADDR_STATUS, 32'd5, "STATUS while decoding");
     wait_decoded(done_before + 1);
     apb_check(ADDR_DEC_COUNT, 32'd1, "DEC_COUNT after one codeword");
-    apb_write(ADDR_DEC_COUNT, 32'hFFFF_FFFF);
-    apb_check(ADDR_DEC_COUNT, 32'd0, "DEC_COUNT cleared by a write");
     apb_read(ADDR_ITER_CYCLES, value);
     if (value == 32'd0) fail("ITER_CYCLES empty after a codeword");
+
+    // Each clearing write clears its own counter only
+    apb_write(ADDR_DEC_ERRORS, 32'h0);
+    apb_write(ADDR_ENC_ERRORS, 32'h0);
+    apb_check(ADDR_DEC_COUNT, 32'd1, "DEC_COUNT kept when the error counters are cleared");
+    apb_check(ADDR_ITER_CYCLES, value, "ITER_CYCLES kept when the error counters are cleared");
+    apb_write(ADDR_DEC_COUNT, 32'hFFFF_FFFF);
+    apb_check(ADDR_DEC_COUNT, 32'd0, "DEC_COUNT cleared by a write");
+    apb_check(ADDR_ITER_CYCLES, value, "ITER_CYCLES kept when DEC_COUNT is cleared");
     apb_write(ADDR_ITER_CYCLES, 32'h0);
     apb_check(ADDR_ITER_CYCLES, 32'd0, "ITER_CYCLES cleared by a write");
     apb_write(ADDR_DEC_ERRORS, 32'h0);
@@ -1590,6 +1597,7 @@ module ldpc_codec_tb;
     apb_write(ADDR_ENC_ERRORS, 32'h1);
     apb_check(ADDR_DEC_ERRORS, 32'd0, "DEC_ERRORS cleared");
     apb_check(ADDR_ENC_ERRORS, 32'd0, "ENC_ERRORS cleared");
+    apb_check(ADDR_DEC_COUNT, 32'(dec_errors_sent), "DEC_COUNT kept when the error counters are cleared");
 
     // Decoder busy while an error codeword is taken
     job = case_job(good, 80);
