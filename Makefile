@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/ldpc_codec.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
@@ -46,7 +47,7 @@ check-placed: $(LAYOUT_DONE)/place
 	grep -E "check_placed" $(RESULTS)/check_placed.log
 
 .PHONY: ci
-ci: generated bench place eqcheck early check-floorplan check-placed
+ci: generated bench reset-check place eqcheck early check-floorplan check-placed scan-check
 
 # ------------------------------------------------------------------------------
 # Help
@@ -60,3 +61,5 @@ help:
 	@echo "make eqcheck     placed netlist against the RTL"
 	@echo "make early       early sign-off of constraints and taps on the placed DEF"
 	@echo "make check-placed  legal placement, macros and supply connections of the placed DEF"
+	@echo "make reset-check   four-state simulation: no control output unknown after reset"
+	@echo "make scan-check    shift simulation through every scan chain of the placed netlist"
