@@ -6,10 +6,13 @@ include  = "signoff/ldpc_codec.limits.toml"
 design   = "design.json"
 patience = 3
 
+[vars]
+results = "build/flow/results/asap7/ldpc_codec/base"
+
 [files]
-synth = "build/flow/results/asap7/ldpc_codec/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/ldpc_codec/base/6_final.def"
-gds   = "build/flow/results/asap7/ldpc_codec/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
