@@ -135,9 +135,17 @@ set lengths {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
 
-    # a chain never ends on a synchronizer's first stage
+    # a chain never ends on a synchronizer's first stage, so the last flop
+    # that is none moves to the end
     if {[lindex $members end] in $first_stage} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+            if {[lindex $members $last] ni $first_stage} break
+        }
+        if {$last < 0} {
+            utl::error FLW 953 "chain $chain holds only synchronizer first stages"
+        }
+        set kept [lindex $members $last]
+        set members [concat [lreplace $members $last $last] [list $kept]]
     }
 
     set previous [port_net "scan_in\[$chain\]"]
@@ -160,8 +168,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
             odb::dbNet_destroy $constant
         }
     } else {
+        # The tie that held the port low would be left driving a net of the
+        # port's name, which a written netlist joins to the port again.
+        set constant [$port getNet]
         $port disconnect
         $port connect $previous
+        if {$constant ne "NULL" && [llength [$constant getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$constant getITerms] 0] getInst]
+            odb::dbNet_destroy $constant
+        }
     }
     lappend lengths [llength $members]
 }

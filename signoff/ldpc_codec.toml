@@ -46,6 +46,22 @@ model = ["models/fakeram_256x128.sv"]
 # Crossings
 # ------------------------------------------------------------------------------
 
+# Each reset is asserted asynchronously and released through the two stages
+# of its own synchronizer. Shift mode bypasses them by test_mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "core reset, released through ldpc_reset_sync in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes  = ["func"]
+reason = "APB reset, released through ldpc_reset_sync in the pclk domain"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.core_open"]
