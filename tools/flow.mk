@@ -70,7 +70,7 @@ STAMP_FILES_synth$(LANES) = $(RTL_SOURCES) $(PROJECT)/tools/synth.tcl $(SDC) $(T
 # netlist from the reference that the equivalence check reads
 SYNTH_RTL      = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_SOURCES)))
 
-$(SYNTH_NETLIST): $(call stamp,synth$(LANES)) $(TECH_OUT)/tech.mk
+$(SYNTH_NETLIST): $(call stamp,synth$(LANES)) | $(TECH_OUT)/tech.mk
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_SOURCES) $(SYNTH_DIR)/rtl/
 	SYNTH_TOP=$(TOP) \
@@ -100,6 +100,7 @@ synth: $(SYNTH_NETLIST)
 LAYOUT_DIR    := $(BUILD)/flow
 FLOW_VARIANT  := $(if $(filter 128,$(LANES)),base,lanes$(LANES))
 RESULTS       := $(LAYOUT_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+REPORTS       := $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 LAYOUT_DONE   := $(LAYOUT_DIR)/done/$(FLOW_VARIANT)
 
 ORFS = cd $(LAYOUT_DIR) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -127,8 +128,13 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 
 STAMP_FILES_floorplan = $(PROJECT)/flow/config.mk $(PROJECT)/flow/plan.tcl $(PROJECT)/flow/die_area.tcl \
 	$(PROJECT)/flow/post_floorplan.tcl $(PROJECT)/flow/scan_swap.tcl $(PROJECT)/flow/pins.tcl \
-	$(PROJECT)/flow/macros.tcl $(PROJECT)/flow/pdn.tcl $(TECH_OUT)/tech.mk
+	$(PROJECT)/flow/macros.tcl $(PROJECT)/flow/pdn.tcl $(TECH_OUT)/tech.mk \
+	$(TECH_LAYER_RC) $(TECH_MARGINS) $(TECH_RESERVE)
 STAMP_FILES_place = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/place_repair.tcl $(PROJECT)/flow/report_place.tcl
+STAMP_FILES_cts   = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/post_cts.tcl
+STAMP_FILES_grt   = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/report_global_route.tcl
+STAMP_FILES_route = $(PROJECT)/flow/finish.mk
+STAMP_FILES_finish = $(PROJECT)/flow/finish.mk
 
 # each stage starts afresh when its own inputs or an earlier stage changed
 $(LAYOUT_DONE)/floorplan: $(RESULTS)/1_2_yosys.v $(call stamp,floorplan)
@@ -144,22 +150,63 @@ $(LAYOUT_DONE)/place: $(LAYOUT_DONE)/floorplan $(call stamp,place)
 	$(call write_def,3_place)
 	touch $@
 
+$(LAYOUT_DONE)/cts: $(LAYOUT_DONE)/place $(call stamp,cts)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+	$(call write_def,4_cts)
+	touch $@
+
+$(LAYOUT_DONE)/grt: $(LAYOUT_DONE)/cts $(call stamp,grt)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) grt
+	$(call write_def,5_1_grt)
+	touch $@
+
+$(LAYOUT_DONE)/route: $(LAYOUT_DONE)/grt $(call stamp,route)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) route
+	touch $@
+
+# the final DEF is written before extraction, and the GDS is merged from it
+$(LAYOUT_DONE)/finish: $(LAYOUT_DONE)/route $(call stamp,finish)
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+	touch $@
+
 # a DEF beside each stage's database, for OpenROAD and sign-off
 write_def = cd $(RESULTS) && STAGE_DB=$(1).odb STAGE_DEF=$(1).def \
 	$(LAYPNR) -exit $(PROJECT)/flow/write_def.tcl > $(RESULTS)/$(1)_def.log 2>&1
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts grt route finish
 floorplan: $(LAYOUT_DONE)/floorplan
 place: $(LAYOUT_DONE)/place
+cts: $(LAYOUT_DONE)/cts
+grt: $(LAYOUT_DONE)/grt
+route: $(LAYOUT_DONE)/route
+finish: $(LAYOUT_DONE)/finish
 
 # ------------------------------------------------------------------------------
 # Pictures and checks
 # ------------------------------------------------------------------------------
 
-.PHONY: picture check-floorplan
+.PHONY: picture pictures check-floorplan
 picture: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=3_place.def IMAGE=$(RESULTS)/3_place.png \
 	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture.log 2>&1
+
+# the routed layout, its small copy for the README, and the congestion map
+LAYOUT_IMAGE  := $(PROJECT)/doc/images/ldpc_codec_layout.png
+
+pictures: $(LAYOUT_DONE)/finish
+	mkdir -p $(dir $(LAYOUT_IMAGE))
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(LAYOUT_IMAGE) \
+	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_small.log 2>&1
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(RESULTS)/6_final.png \
+	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_final.log 2>&1
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
+	  STAGE_DEF=5_1_grt.def IMAGE=$(RESULTS)/5_1_grt_congestion.png CONGESTION_REPORT=$(RESULTS)/5_1_grt_congestion.rpt \
+	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion.log 2>&1
+	@ls -l $(LAYOUT_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
 
 check-floorplan: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def CHECK_FLOORPLAN_DEF=2_floorplan.def \
@@ -186,3 +233,42 @@ eqcheck: $(LAYOUT_DONE)/place
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' $(PROJECT)/tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && taskset -c $(FLOW_CPUS) eqcheck --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Layout checks of the project
+# ------------------------------------------------------------------------------
+
+# the checks judge the final layout unless CHECK_STAGE names another DEF
+CHECK_STAGE   ?= 6_final
+CHECK_SPEF     = $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS)/6_final.spef)
+CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_RESERVE=$(TECH_RESERVE) \
+	TECH_LAYER_RC=$(TECH_LAYER_RC) TECH_SLVT_CAP=$(TECH_SLVT_CAP) CHECK_DEF=$(RESULTS)/$(CHECK_STAGE).def
+CHECK_RUN      = taskset -c $(CHECK_CPUS) $(OPENROAD) -threads 4
+CHECK_CPUS    ?= 8-11
+
+.PHONY: check-cells check-clock check-reservation
+check-cells:
+	$(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def $(CHECK_RUN) -exit $(PROJECT)/scripts/check_cells.tcl
+
+# skew and insertion delay of clk at each corner, every corner judged
+check-clock:
+	@mkdir -p $(BUILD)/checks
+	@status=0; for corner in slow typical fast; do \
+	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_SDC=$(SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	    $(CHECK_RUN) -exit $(PROJECT)/scripts/check_clock.tcl > $(BUILD)/checks/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E "^clk|^FAIL" $(BUILD)/checks/clock_$$corner.log; \
+	done; exit $$status
+
+check-reservation:
+	$(CHECK_ENV) $(CHECK_RUN) -python -exit $(PROJECT)/scripts/check_reservation.py
+
+# per-layer RC fitted to the extraction of the routed block, written into tech/
+.PHONY: rc-fit check-slack
+rc-fit:
+	$(CHECK_ENV) FIT_OUTPUT=$(PROJECT)/tech/asap7_rc_fit.tcl $(CHECK_RUN) -python -exit $(PROJECT)/scripts/fit_layer_rc.py
+
+# estimated against extracted slack, and the stage margins, as tables in runs/
+check-slack:
+	$(CHECK_ENV) CHECK_SDC=$(SDC) CHECK_SPEF=$(RESULTS)/6_final.spef TECH_MARGINS=$(TECH_MARGINS) \
+	  GRT_SLACKS=$(REPORTS)/5_grt_end_slack.txt CORRELATION_TABLE=$(PROJECT)/runs/slack_correlation.rst MARGIN_TABLE=$(PROJECT)/runs/stage_margins.rst \
+	  $(CHECK_RUN) -exit $(PROJECT)/scripts/slack_tables.tcl
