@@ -21,6 +21,11 @@ export ASAP7_USE_VT           = LVT RVT SLVT
 export CORNER                 = WC
 export LAYER_PARASITICS_FILE  = $(TECH_LAYER_RC)
 
+# repair sees the slow and the fast corner, the SRAMs' typical view in both
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 SRAMS                         = fakeram7_64x256 fakeram7_256x256 fakeram_256x128
 export ADDITIONAL_LEFS        = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
 export ADDITIONAL_LIBS        = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
@@ -48,12 +53,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/report_place.tcl
 export TNS_END_PERCENT        = 100
-
-# ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-
-export CTS_BUF_LIST           = $(filter BUF%,$(TECH_CLOCK_CELLS))
+export SKIP_REPORT_METRICS    = 1
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -61,3 +61,11 @@ export CTS_BUF_LIST           = $(filter BUF%,$(TECH_CLOCK_CELLS))
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

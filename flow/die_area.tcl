@@ -45,6 +45,9 @@ foreach {group master pattern order} $::plan_groups {
 set tallest 0.0
 foreach {column orient macros} $::plan_stacks {
     set height 0.0
+    if {[dict exists $::plan_stack_gaps $column]} {
+        set height [expr {([llength $macros] - 1) * [dict get $::plan_stack_gaps $column]}]
+    }
     foreach macro $macros {
         set group [lindex [split $macro /] 0]
         set master [$db findMaster [dict get $group_master $group]]

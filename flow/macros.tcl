@@ -26,6 +26,7 @@ set by_key [plan_find_macros $block]
 set placed 0
 foreach {column orient macros} $::plan_stacks {
     lassign [dict get $columns $column] x0 x1
+    set gap [expr {[dict exists $::plan_stack_gaps $column] ? [dict get $::plan_stack_gaps $column] : 0.0}]
     set y $core_y0
     foreach key $macros {
         if {![dict exists $by_key $key]} {
@@ -46,10 +47,11 @@ foreach {column orient macros} $::plan_stacks {
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
-        set y [plan_snap [expr {$y + $height}] $::plan_snap_y]
+        set top [expr {$y + $height}]
+        set y [plan_snap [expr {$top + $gap}] $::plan_snap_y]
         incr placed
     }
-    dict set stack_box $column [list $x $core_y0 [expr {$x + $width}] $y]
+    dict set stack_box $column [list $x $core_y0 [expr {$x + $width}] $top]
 }
 if {$placed != [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] isBlock}] 1]]} {
     utl::error FLW 922 "$placed macros placed, but the design has others"
@@ -103,6 +105,12 @@ proc cut_rows_across {x0 x1 y1} {
     }
 }
 
+# no rows, and so no taps, in the gaps of a stack
+dict for {column gap} $::plan_stack_gaps {
+    lassign [dict get $stack_box $column] x0 y0 x1 y1
+    cut_rows_across [expr {$x0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+}
+
 # a channel is barred where macros stand on both sides of it
 foreach name $::plan_blocked {
     set names [dict keys $columns]
@@ -114,6 +122,18 @@ foreach name $::plan_blocked {
     set y1 [expr {min([lindex $west 3], [lindex $east 3]) + $halo}]
     blockage $x0 $core_y0 $x1 $y1
     cut_rows_across $x0 $x1 $y1
+}
+
+# a cell-free strip on the pin side of a stack, where its buses enter the logic
+foreach {column width} $::plan_pin_strips {
+    lassign [dict get $stack_box $column] x0 y0 x1 y1
+    if {[lindex $::plan_stacks [expr {[lsearch -exact $::plan_stacks $column] + 1}]] eq "MY"} {
+        set strip [list [expr {$x1 + $halo}] [expr {$x1 + $halo + $width}]]
+    } else {
+        set strip [list [expr {$x0 - $halo - $width}] [expr {$x0 - $halo}]]
+    }
+    blockage [lindex $strip 0] $y0 [lindex $strip 1] [expr {$y1 + $halo}]
+    cut_rows_across {*}$strip [expr {$y1 + $halo}]
 }
 
 utl::info FLW 923 "$placed macros placed in [dict size $stack_box] columns"

@@ -13,8 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions
 # ------------------------------------------------------------------------------
 
-# M5 straps climb to M8 through via stacks whose M7 landings must stay off the
-# reserved tracks, so each strap is centred midway between two of them.
+# M5 straps climb to M8 through via stacks whose M7 landings must stay clear
+# of the reserved tracks, spacing included. The stack lands on M7 at the
+# strap's west edge, so that edge is put on the first kept track after a
+# reserved one. Centred between two reserved tracks, the landings came 20 nm
+# from a reserved track's wire, inside its spacing.
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set core_x [[$block getCoreArea] xMin]
@@ -25,8 +28,7 @@ set strap_pairs   28
 foreach track $reserved {
     if {$track > $core_x} break
 }
-set centre [expr {$track + $period / 2}]
-set m5_offset  [expr {double($centre - $core_x) / $dbu - $strap_width / 2}]
+set m5_offset  [expr {double($track + $period / $::reserved_every - $core_x) / $dbu}]
 set m5_pitch   [expr {2.0 * $strap_pairs * $period / $dbu}]
 set m5_spacing [expr {$strap_pairs * $period / double($dbu) - $strap_width}]
 

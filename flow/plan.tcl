@@ -55,18 +55,32 @@ set ::plan_stacks {
 set ::plan_halo          2.0
 set ::plan_blocked       {channel}
 
+# Gaps (um) between the macros of a stack. Over the macros M6 is the only
+# horizontal layer, and it cannot carry the buses across columns B and C on
+# top of their own pin nets, so their gaps let the buses cross on M2 and M4.
+# Abutted macros left the pins at each joint too close to the VSS pin of the
+# macro below, so column A's macros stand 10 M4 tracks apart.
+set ::plan_stack_gaps    {A 0.48 B 8.0 C 8.0}
+
+# Beside column B's pin edge a strip of this width (um) beyond the halo holds no
+# cells, so that the buses of columns B and C have room to turn into the lanes.
+set ::plan_pin_strips    {B 4.0}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
 # edge, column span (or a share of the edge) and the ports
+# The clock enters at the middle of the west edge, which keeps the farthest
+# register about 140 um nearer the root than a corner would.
 set ::plan_pins {
+    left    0.49-0.51 {clk}
     bottom  L      {soft_*}
     bottom  E      {cw_*}
     top     L      {dec_*}
     top     E      {enc_*}
     right   0.55-1.0 {apb_* pclk presetn}
-    left    0.90-1.0 {clk rst_n scan_en test_mode scan_in* scan_out*}
+    left    0.90-1.0 {rst_n scan_en test_mode scan_in* scan_out*}
 }
 
 # ------------------------------------------------------------------------------

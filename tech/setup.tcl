@@ -17,7 +17,7 @@ file mkdir $out_dir
 set vt_tag         {LVT L RVT R SLVT SL}
 set synth_vts      {LVT RVT}
 set layout_vts     {LVT RVT SLVT}
-set clock_vt       LVT
+set clock_vt       SLVT
 set slvt_cap       0.25
 
 # clock tree cells, by base name
@@ -160,6 +160,8 @@ if {$fitted_rc ne "" && [file exists $fitted_rc]} {
     foreach line [split [read_text $fitted_rc] "\n"] {
         if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer res cap]} {
             dict set rc_lines layer $layer [list $res $cap]
+        } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> res cap]} {
+            dict set rc_lines signal [list $res $cap]
         }
     }
     set rc_source "kit, with layers fitted in $fitted_rc"

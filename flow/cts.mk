@@ -1,0 +1,19 @@
+# ------------------------------------------------------------------------------
+# cts.mk : clock tree settings of ldpc_codec
+# ------------------------------------------------------------------------------
+
+# One tree for each clock, from the fixed clock cells. The root is a BUFx12f,
+# since the port's modelled BUFx2 driver took 34 ps into a BUFx24. A slew aim
+# of 55 ps at the slow corner keeps the typical clock pins near 40 ps, under
+# sign-off's 60 ps, with fewer levels than the libraries' aim. Routing added
+# about 35 ps of skew to the 25 ps that the tree was built to.
+CLOCK_ROOT                    = $(filter BUFx12f%,$(TECH_CLOCK_CELLS))
+export CTS_ARGS               = -buf_list "$(TECH_CLOCK_CELLS)" -root_buf $(CLOCK_ROOT) \
+                                -max_skew 15 -max_slew 55
+
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# repair runs in POST_CTS_TCL, once the SDC has been read against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC              = $(PROJECT)/constraints/ldpc_codec.sdc
+export HOLD_SLACK_MARGIN      = 10
