@@ -26,8 +26,16 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 007  latest RTL                    placement    -12.5      -12.5      +19.7     -         -      16,031
 008  lane count (64 lanes)         placement    +54.8      0          -8.3      -         -      15,746
 009  clean checkout, CI target     placement    +49.6      0          +19.3     -         -      16,058
+010  clock tree of clk             clock tree   +40.9      0          +8.2      -         -      -
+011  overflow at column B          global rt.   +17.7      0          +10.2     18        -      -
+012  first routed layout           route        +65        0          +1.0      38        0      17,892
+013  reservation, RC fit, tables   route        +48.8      0          +10.1     12        3      -
+015  clean checkout, CI target     placement    +54.3      0          -8.0      -         -      16,035
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
 against derated capacity. Runs 002 to 007 are at 128 lanes unless the subject
-says otherwise.
+says otherwise. Run 012's slacks are sign-off's, extracted, setup at the slow
+corner and hold at the fast one; runs 010, 011 and 013 give the flow's own
+estimate at their stage. Run 012 is the best routed layout so far, and the
+sign-off run on it is recorded in run 014.
