@@ -223,8 +223,8 @@ EQ_LIBS       := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
 	$(firstword $(sort $(filter-out %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))))\
 	$(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
-.PHONY: eqcheck
-eqcheck: $(LAYOUT_DONE)/place
+.PHONY: equivalence
+equivalence: $(LAYOUT_DONE)/place
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cd $(RESULTS) && STAGE_DB=3_place.odb STAGE_NETLIST=$(EQ_DIR)/in/netlist.v \
 	  $(LAYPNR) -exit $(PROJECT)/flow/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
