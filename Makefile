@@ -47,7 +47,7 @@ check-placed: $(LAYOUT_DONE)/place
 	grep -E "check_placed" $(RESULTS)/check_placed.log
 
 .PHONY: ci
-ci: generated bench reset-check place eqcheck early check-floorplan check-placed scan-check
+ci: generated bench reset-check place equivalence early check-floorplan check-placed scan-check
 
 # ------------------------------------------------------------------------------
 # Help
@@ -58,7 +58,7 @@ help:
 	@echo "make ci          generated files, bench and mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench       sign-off of lock, design, bench and mutants"
 	@echo "make place       synthesis and layout through detailed placement"
-	@echo "make eqcheck     placed netlist against the RTL"
+	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       early sign-off of constraints and taps on the placed DEF"
 	@echo "make check-placed  legal placement, macros and supply connections of the placed DEF"
 	@echo "make reset-check   four-state simulation: no control output unknown after reset"

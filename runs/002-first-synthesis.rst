@@ -32,10 +32,9 @@ cells, by about 7,000.
 The worst path at both counts runs from ``u_decoder.u_sequencer.rate_q`` to
 ``u_decoder.u_sequencer.ahead_shift_q`` through the code table
 ``edge_shift(rate, index)``, a case list of 858 constants on 11 bits. It was
-built as a chain of about 80 AND-OR gates::
-
-    Path from u_decoder.u_sequencer.rate_q[0]$_DFFE_PP_/QN to
-    u_decoder.u_sequencer.ahead_shift_q[1]$_DFFE_PP_/D: ... slack -2045.354
+built as a chain of about 80 AND-OR gates, and the path from
+``u_decoder.u_sequencer.rate_q[0]`` to ``ahead_shift_q[1]`` missed the clock
+by 2,045 ps in the synthesis estimate.
 
 Synthesis now rebuilds tables and chains as trees. With that, the estimate
 meets 1000 ps with 7 ps to spare for 3% more cells (105,497).

@@ -14,11 +14,10 @@ early sign-off and the floorplan and placement checks.
 ==========
 
 Every step passed. The bench ran its eleven runs, mutants met both bars, and
-the placed netlist was proved equal to the RTL::
+the equivalence check proved the placed netlist equal to the RTL::
 
     PASS  bench        15 of 15 items passed, 78 s
     PASS  mutants      2 of 2 items passed, 293 s
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 Timing after detailed placement at the slow corner meets the clock. The worst
 path runs from the LLR mapper's table select to a lane's update register::
