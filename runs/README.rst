@@ -30,6 +30,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 011  overflow at column B          global rt.   +17.7      0          +10.2     18        -      -
 012  first routed layout           route        +65        0          +1.0      38        0      17,892
 013  reservation, RC fit, tables   route        +48.8      0          +10.1     12        3      -
+014  full sign-off of run 012      sign-off     pass       0          +1.0      -         -      -
 015  clean checkout, CI target     placement    +54.3      0          -8.0      -         -      16,035
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
