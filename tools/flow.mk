@@ -268,7 +268,10 @@ rc-fit:
 	$(CHECK_ENV) FIT_OUTPUT=$(PROJECT)/tech/asap7_rc_fit.tcl $(CHECK_RUN) -python -exit $(PROJECT)/scripts/fit_layer_rc.py
 
 # estimated against extracted slack, and the stage margins, as tables in runs/
+CORRELATION_TABLE ?= $(PROJECT)/runs/slack_correlation.rst
+MARGIN_TABLE      ?= $(PROJECT)/runs/stage_margins.rst
+
 check-slack:
 	$(CHECK_ENV) CHECK_SDC=$(SDC) CHECK_SPEF=$(RESULTS)/6_final.spef TECH_MARGINS=$(TECH_MARGINS) \
-	  GRT_SLACKS=$(REPORTS)/5_grt_end_slack.txt CORRELATION_TABLE=$(PROJECT)/runs/slack_correlation.rst MARGIN_TABLE=$(PROJECT)/runs/stage_margins.rst \
+	  GRT_SLACKS=$(REPORTS)/5_grt_end_slack.txt CORRELATION_TABLE=$(CORRELATION_TABLE) MARGIN_TABLE=$(MARGIN_TABLE) \
 	  $(CHECK_RUN) -exit $(PROJECT)/scripts/slack_tables.tcl
