@@ -50,6 +50,34 @@ check-placed: $(LAYOUT_DONE)/place
 ci: generated bench reset-check place equivalence early check-floorplan check-placed scan-check
 
 # ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole layout is rebuilt to GDS, the project's own checks run on it, and
+# the sign-off command judges it last. Every step runs whatever an earlier one
+# gave, and the target fails if any of them failed.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-slack
+SIGNOFF_LOGS   := $(BUILD)/signoff/logs
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory finish pictures
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step CORRELATION_TABLE=$(SIGNOFF_LOGS)/slack_correlation.rst \
+	      MARGIN_TABLE=$(SIGNOFF_LOGS)/stage_margins.rst > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  then echo "$$step: pass"; else echo "$$step: FAIL (log $(SIGNOFF_LOGS)/$$step.log)"; status=1; fi; \
+	done; \
+	if $(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final > $(SIGNOFF_LOGS)/scan-check.log 2>&1; \
+	then echo "scan-check: pass"; else echo "scan-check: FAIL (log $(SIGNOFF_LOGS)/scan-check.log)"; status=1; fi; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 \
+	  || status=1; \
+	tail -60 $(SIGNOFF_LOGS)/signoff.log; \
+	git log -1 --format='commit %H' > $(SIGNOFF_LOGS)/commit.txt; cat $(SIGNOFF_LOGS)/commit.txt; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Help
 # ------------------------------------------------------------------------------
 
@@ -57,6 +85,7 @@ ci: generated bench reset-check place equivalence early check-floorplan check-pl
 help:
 	@echo "make ci          generated files, bench and mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench       sign-off of lock, design, bench and mutants"
+	@echo "make signoff     layout to GDS from scratch, the project's checks and the full sign-off run"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       early sign-off of constraints and taps on the placed DEF"
