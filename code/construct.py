@@ -46,12 +46,17 @@ WEIGHT_6CYCLE = {0: 1.0, 1: 2.0, 2: 4.0}
 SHIFT_SWEEPS  = 12
 
 # The layers of M = 6 and M = 8 are decoded in this order of the rows above. It
-# was the best of a few hundred orders tried against the beat model, and it is
-# fixed because the test cases depend on it.
+# was chosen against the beat model when the parity columns had weight 3, and it
+# is kept because the parity search and the test cases depend on it.
 LAYER_PERMUTATION = {0: [0, 4, 2, 1, 5, 3], 1: [0, 5, 2, 4, 3, 1, 7, 6]}
 
 # local-search steps of the edge order and bank layout, per rate
 ORDER_STEPS   = 3000
+
+# restarts and swap steps of the parity pattern search
+PATTERN_STARTS = 20
+PATTERN_STEPS  = 4000
+WEIGHT_RANK    = 100
 
 
 # ----------------------------------------------------------------------------
@@ -148,26 +153,61 @@ def gf2_rank(matrix):
     return rank
 
 
-def parity_pattern(layers, rng):
-    # Three disjoint permutations give row and column weight 3. A column should
-    # not sit in two neighbouring layers, to keep the decoder free of column stalls.
+def decoding_neighbours(pattern, order):
+    # columns shared by layers that follow each other in decoding order
+    rows = pattern[order]
+    return int(np.sum(rows & np.roll(rows, -1, axis=0)))
+
+
+def pattern_cost(pattern, order):
+    # Taking one entry out of a weight-4 pattern of rank M - 1 always leaves it
+    # nonsingular, because the all-ones vector then spans both of its kernels.
+    deficiency = pattern.shape[0] - 1 - gf2_rank(pattern)
+    return WEIGHT_RANK * deficiency + decoding_neighbours(pattern, order)
+
+
+def parity_pattern(rate, data_degrees, rng):
+    # Column weight 4 everywhere leaves the pattern singular, because its rows
+    # add up to zero, so one entry is taken out of a row-and-column weight-4
+    # pattern. The entry comes from a layer of the largest data degree, which
+    # evens out the layer degrees. Degree-preserving swaps keep a column out of
+    # two neighbouring layers where they can, to avoid column stalls.
+    layers = RATE_LAYERS[rate]
+    order = LAYER_PERMUTATION.get(rate, list(range(layers)))
+    widest = [r for r in range(layers) if data_degrees[r] == max(data_degrees)]
     best = None
-    for _ in range(20000):
-        perms = [rng.permutation(layers) for _ in range(3)]
+    for _ in range(PATTERN_STARTS):
         pattern = np.zeros((layers, layers), dtype=np.uint8)
-        for perm in perms:
-            pattern[perm, np.arange(layers)] += 1
-        if pattern.max() > 1:
-            continue
-        if gf2_rank(pattern) < layers:
-            continue
-        adjacent = 0
-        for layer in range(layers):
-            adjacent += int(np.sum(pattern[layer] & pattern[(layer + 1) % layers]))
-        if best is None or adjacent < best[0]:
-            best = (adjacent, pattern)
-        if adjacent == 0:
-            break
+        for offset in range(4):
+            pattern[np.arange(layers), (np.arange(layers) + offset) % layers] = 1
+        pattern = pattern[rng.permutation(layers)][:, rng.permutation(layers)]
+
+        # swap search on the weight-4 pattern
+        cost = pattern_cost(pattern, order)
+        for _ in range(PATTERN_STEPS):
+            a, b = rng.choice(layers, size=2, replace=False)
+            c, d = rng.choice(layers, size=2, replace=False)
+            if not (pattern[a, c] and pattern[b, d]) or pattern[a, d] or pattern[b, c]:
+                continue
+            pattern[[a, b, a, b], [c, d, d, c]] = [0, 0, 1, 1]
+            trial = pattern_cost(pattern, order)
+            if trial <= cost:
+                cost = trial
+            else:
+                pattern[[a, b, a, b], [c, d, d, c]] = [1, 1, 0, 0]
+
+        # weight-3 column
+        for row in widest:
+            for column in np.nonzero(pattern[row])[0]:
+                trial = pattern.copy()
+                trial[row, column] = 0
+                if gf2_rank(trial) < layers:
+                    continue
+                key = decoding_neighbours(trial, order)
+                if best is None or key < best[0]:
+                    best = (key, trial)
+    if best is None:
+        raise SystemExit("no nonsingular parity pattern at rate %d" % rate)
     return best[1]
 
 
@@ -681,7 +721,12 @@ def build(out_dir):
     halves = choose_halves(columns, rng)
     patterns = {}
     for rate, layers in RATE_LAYERS.items():
-        patterns[rate] = parity_pattern(layers, rng)
+        degrees = [len(members) for members in layer_sets(columns, halves, rate)]
+        patterns[rate] = parity_pattern(rate, degrees, rng)
+        order = LAYER_PERMUTATION.get(rate, list(range(layers)))
+        log("rate %d parity pattern: column weights %s, %d columns in neighbouring layers"
+            % (rate, patterns[rate].sum(axis=0).tolist(),
+               decoding_neighbours(patterns[rate], order)))
 
     # shifts
     shifts = search_shifts(columns, halves, patterns, rng)

@@ -90,9 +90,9 @@ DECODER_CASES = [
 
 # cases that stop by the verify pass after a dirty one, found with --search
 VERIFY_DIRTY_CASES = [
-    (0, 1002414, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
-    (1, 2001159, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
-    (2, 3000517, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
+    (0, 1000474, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
+    (1, 2001005, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
+    (2, 3001369, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
 ]
 
 # rate, seed, data ("random" or "ones")
