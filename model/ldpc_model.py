@@ -241,11 +241,24 @@ def longest_iteration(code, rate, passes):
 # Self-check
 # ----------------------------------------------------------------------------
 
+def column_weights(code, rate):
+    # weight 4 everywhere except one parity block-column of weight 3
+    matrix = code.rates[rate]["matrix"]
+    weights = np.sum(matrix >= 0, axis=0)
+    parity = sorted(weights[DATA_COLUMNS:].tolist())
+    good = bool(np.all(weights[:DATA_COLUMNS] == 4)) and parity == [3] + [4] * (len(parity) - 1)
+    print("rate %d column weights: data %s, parity %s: %s"
+          % (rate, sorted(set(weights[:DATA_COLUMNS].tolist())), parity, "ok" if good else "WRONG"))
+    return good
+
+
 def self_check(code, generator, seed):
     rng = np.random.default_rng(seed)
     table = default_tables()[0]
     failures = 0
     for rate in sorted(code.rates):
+        failures += not column_weights(code, rate)
+
         # encoder: H c = 0 for random data
         for trial in range(3):
             data = rng.integers(2, size=(DATA_COLUMNS, CIRCULANT), dtype=np.uint8)
@@ -337,7 +350,9 @@ def encode_case(code, vectors, generator, number):
 def main():
     parser = argparse.ArgumentParser(description="LDPC reference model.")
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"),
-                        help="folder of the test vectors")
+                        help="folder of the test vectors and the generator image")
+    parser.add_argument("--code", default=os.path.join(ROOT, "code", "ldpc_code.json"),
+                        help="code description")
     sub = parser.add_subparsers(dest="command", required=True)
     check = sub.add_parser("check", help="encode and decode random codewords at every rate")
     check.add_argument("--seed", type=int, default=1)
@@ -348,9 +363,10 @@ def main():
                       help="print the dirty rows of every layer as read")
     arguments = parser.parse_args()
 
-    code = Code()
+    code = Code(arguments.code)
     if arguments.command == "check":
-        failures = self_check(code, load_generator(), arguments.seed)
+        generator = load_generator(os.path.join(arguments.cases, "generator.hex"))
+        failures = self_check(code, generator, arguments.seed)
     else:
         vectors = load_vectors(arguments.cases)
         if arguments.command == "case":
