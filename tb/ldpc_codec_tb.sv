@@ -1667,6 +1667,7 @@ module ldpc_codec_tb;
       wait_soft_started();
       set_ctrl(case_ctrl(i));
       push_soft(case_job(i));
+      wait_soft_started();
     end
     wait_idle();
   endtask
