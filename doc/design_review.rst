@@ -42,16 +42,16 @@ those of the run records.
 +------+--------------------------------------+----------+------------------------------+----------------------------------+
 | R2   | A layer of 46 edges at M = 6 stores  | serious  | A 6-bit position, a 13-bit   | ``rates`` with the cases at M =  |
 |      | min1 at edge 40 as position 8 in a   |          | state and seven check-state  | 6 and M = 8 whose min1 lies      |
-|      | 5-bit field, so edge 8 recovers min2 |          | words a layer (180, 198 and  | beyond position 31               |
-|      | and edge 40 its own message, and the |          | 216 of 256 words at M = 6, 8 |                                  |
+|      | 5-bit field, so edge 8 recovers min2 |          | words a layer (183, 201 and  | beyond position 31               |
+|      | and edge 40 its own message, and the |          | 220 of 256 words at M = 6, 8 |                                  |
 |      | result leaves the model.             |          | and 10).                     |                                  |
 +------+--------------------------------------+----------+------------------------------+----------------------------------+
 | R3   | Phase 2 of a 29-edge layer still     | serious  | The held-state stall, and a  | The model's beat counts per rate |
 |      | writes when phase 2 of the next,     |          | parent matrix with two light | with every stall rule itemized,  |
-|      | 28-edge layer starts, so one beat    |          | and four heavy rows, so the  | ``workload`` at 616 cycles       |
-|      | needs two posterior writes. In the   |          | M = 10 layers hold 28 or 29  | against 680 at 64 lanes and 308  |
-|      | first nesting plan a 46-edge layer   |          | edges.                       | against 380 at 128 lanes (run    |
-|      | followed by a 24-edge one overlapped |          |                              | 008), and ``a_phase2_overlap``,  |
+|      | 28-edge layer starts, so one beat    |          | and four heavy rows, so the  | ``workload`` at 624 cycles       |
+|      | needs two posterior writes. In the   |          | M = 10 layers hold 29 or 30  | against 680 at 64 lanes and 312  |
+|      | first nesting plan a 46-edge layer   |          | edges.                       | against 380 at 128 lanes, and    |
+|      | followed by a 24-edge one overlapped |          |                              | ``a_phase2_overlap``,            |
 |      | for 22 beats.                        |          |                              | ``a_read_write_bank``,           |
 |      |                                      |          |                              | ``a_one_read``, ``a_read_write`` |
 |      |                                      |          |                              | and ``a_v2c_beats``              |
@@ -62,8 +62,8 @@ those of the run records.
 |      | iteration reads, and the 26 beats    |          | state write, state prefetch. | ``a_fetch_done``, ``rates`` with |
 |      | around the boundary need 26 or more  |          | A sign word waits one beat   | several iterations at every      |
 |      | accesses to it.                      |          | at most and the state words  | rate, and the model's            |
-|      |                                      |          | are written from the held    | check-state stall count, 0 at    |
-|      |                                      |          | state, so no write buffer is | every rate                       |
+|      |                                      |          | are written from the held    | check-state stall count, at most |
+|      |                                      |          | state, so no write buffer is | one beat an iteration            |
 |      |                                      |          | needed.                      |                                  |
 +------+--------------------------------------+----------+------------------------------+----------------------------------+
 | R5   | A write pending when the core reset  | serious  | A synchronized core-ready    | ``core_reset`` and               |
@@ -133,8 +133,37 @@ The clock insertion target of 300 ps at SS was close to a rough lower bound of
 The SRAM inputs need 50 ps of hold at every corner, so room for hold buffers is
 left beside their pins.
 
-The posterior bank stalls and the stall budget of 94 cycles an iteration depend
+The posterior bank stalls and the stall budget of 85 cycles an iteration depend
 on the construction script and were not checked in the review. The reference
-model counts 22 stall beats an iteration at M = 10, against 94 at 128 lanes and
-54 at 64 lanes, and the ``workload`` run measures 308 and 616 cycles
-(run 008).
+model counts 17 stall beats an iteration at M = 10, against 85 at 128 lanes and
+45 at 64 lanes, and the ``workload`` run measures 312 and 624 cycles.
+
+----------------------------
+4. Second review of the plan
+----------------------------
+
+The plan was reviewed a second time in the same way, against the design as it
+then stood. Each case that held is described below with the test that shows it
+and the fix.
+
+4.1 Parity block-columns of weight 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements ask for column weight 4, but every parity block-column had
+weight 3. A pattern whose columns all have even weight is singular, and that
+argument needs only one odd column. At M = 10 nine block-columns, 1152 code
+bits, were below the required weight without need, in codes that fix the data
+stored in flash. The column-weight check of the reference model's self-check
+(``python3 model/ldpc_model.py check``) reports the old code as wrong at every
+rate.
+
+The construction script now searches for a parity pattern of row and column
+weight 4 and rank M - 1 and leaves out one entry, which makes it nonsingular.
+Every rate has M - 1 parity block-columns of weight 4 and one of weight 3, and
+279, 287 and 295 edges at M = 6, 8 and 10. The girth stays 6. The longest
+iteration at M = 10 is 312 cycles against 380 at 128 lanes and 624 against 680
+at 64 lanes, measured by the ``workload`` run and equal to the model. The
+decoder RTL needed no change, because its widths already cover layers of 55
+edges and 28 message pairs. The new test cases showed a race in the
+testbench's ``failing`` run, which wrote the next case's CTRL before the last
+codeword of a case had started. That run now waits for the first beat.

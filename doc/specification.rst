@@ -38,7 +38,7 @@ Item                           Value
 Circulant size                 128 x 128
 Data                           64 block-columns, 8192 bits (1 KB)
 Rates                          3, with 6, 8 or 10 parity block-rows
-Column weight                  4 (data), 3 (parity)
+Column weight                  4, except one parity block-column of weight 3
 Core clock                     ``clk``, 1.0 GHz
 APB clock                      ``pclk``, 100 MHz, asynchronous to ``clk``
 Decoder lanes (``LANES``)      128 (64 is also legal)
@@ -54,9 +54,9 @@ cycle. Its legal values are 128 and 64, and the testbench passes at both.
 and at 104,680 cells with 64 lanes, so 64 lanes comes nearer 50,000 by 3%. At
 64 lanes, however, a beat takes two cycles, so the layer loop takes 16 cycles
 beyond the layer length against the 8 that the requirements allow, and the
-longest iteration at M = 10 is 616 cycles, against 680. At 128 lanes the loop
-takes 8 cycles beyond the layer length and the longest iteration is 308 cycles,
-against 380 (run 008). 128 lanes meets every bound, so it was chosen.
+longest iteration at M = 10 is 624 cycles, against 680. At 128 lanes the loop
+takes 8 cycles beyond the layer length and the longest iteration is 312 cycles,
+against 380 (section 6.5). 128 lanes meets every bound, so it was chosen.
 Ports, registers and the outcome of every meeting of requests are specified in
 the LDPC Codec Interface document.
 
@@ -75,13 +75,14 @@ The three rates are listed below.
 =========  ==  =============  =========  =====  ===================
 Rate code  M   Block-columns  Code bits  Rate   Edges per iteration
 =========  ==  =============  =========  =====  ===================
-0          6   70             8960       0.914  274
-1          8   72             9216       0.889  280
-2          10  74             9472       0.865  286
+0          6   70             8960       0.914  279
+1          8   72             9216       0.889  287
+2          10  74             9472       0.865  295
 =========  ==  =============  =========  =====  ===================
 
-An edge is one nonzero circulant. Data block-columns have weight 4 and parity
-block-columns weight 3, so a rate has 4 x 64 + 3 x M edges.
+An edge is one nonzero circulant. Every block-column has weight 4 except one
+parity block-column of weight 3 (section 2.4), so a rate has 4 x 64 + 4 x M - 1
+edges.
 
 2.2 Conventions
 ~~~~~~~~~~~~~~~
@@ -110,16 +111,20 @@ its four circulants and their shift values at every rate, and only the
 block-row that holds each circulant changes. The split halves of a parent row
 are decoded one after the other.
 
-Each rate has its own parity part, an M x M pattern of row and column weight 3
-made of three disjoint permutations, with its own shifts. Every layer therefore
-holds 3 parity edges. The layer degrees that follow are given below.
+Each rate has its own parity part with its own shifts. Its M x M block
+pattern has row and column weight 4 with one entry left out, so one parity
+block-column has weight 3 and one layer holds 3 parity edges instead of 4. The
+entry is taken from a layer of the largest data degree. At M = 10 no parity
+block-column sits in two layers that are decoded one after the other. At M = 6
+and M = 8 weight 4 makes such pairs unavoidable, and the patterns have 10 and 5
+of them. The layer degrees that follow are given below.
 
 ====  ==========================================  =============
 M     Layer degrees (in decoding order)           Longest layer
 ====  ==========================================  =============
-6     29, 54, 54, 29, 54, 54                      54
-8     29, 29, 28, 29, 28, 29, 54, 54              54
-10    29, 29, 28, 29, 28, 29, 29, 28, 29, 28      29
+6     30, 55, 55, 54, 55, 30                      55
+8     30, 30, 29, 29, 30, 30, 54, 55              55
+10    30, 30, 29, 30, 29, 30, 30, 29, 29, 29      30
 ====  ==========================================  =============
 
 The position of an edge in its layer therefore needs 6 bits at M = 6 and
@@ -143,9 +148,13 @@ polynomial is a unit exactly when it is 1 at x = 1. At x = 1 every circulant
 permutation becomes 1 and the determinant becomes that of the block pattern,
 so Hp is invertible exactly when its block pattern is nonsingular over GF(2).
 A square pattern whose columns all have even weight is
-singular, since its rows add up to zero, which is why the parity block-columns
-have weight 3. The construction script checks the rank of each pattern and
-verifies that every block of the inverse is circulant.
+singular, since its rows add up to zero, so one parity block-column has odd
+weight. One is enough. When a pattern of row and column weight 4 has rank
+M - 1, the all-ones vector spans both of its kernels, and leaving out any one
+entry makes it nonsingular. The construction script searches for such a
+pattern, checks the rank of the result and verifies that every block of the
+inverse is circulant. The self-check of the reference model fails on any other
+column weights.
 
 2.5 Generator layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -310,7 +319,7 @@ edges of a layer. Pair j holds edge 2j with lane r at bits [5r + 4 : 5r] and
 edge 2j + 1 with lane r at bits [640 + 5r + 4 : 640 + 5r]. Macro m of the five
 holds bits [256m + 255 : 256m]. Pair j of layer l is at address
 32 (l mod 2) + j, so phase 1 of a layer and phase 2 of the layer before it use
-different halves of the buffer. A layer holds at most 27 pairs. When d is odd
+different halves of the buffer. A layer holds at most 28 pairs. When d is odd
 the upper entry of the last pair is not used.
 
 4.4 Check-state words
@@ -335,9 +344,9 @@ given below.
 ====  ===========  ==========  =====
 M     State words  Sign words  Total
 ====  ===========  ==========  =====
-6     42           138         180
-8     56           142         198
-10    70           146         216
+6     42           141         183
+8     56           145         201
+10    70           150         220
 ====  ===========  ==========  =====
 
 The construction script refuses a layout that exceeds 256 words.
@@ -523,8 +532,10 @@ state prefetch    seven words of the next layer that reads check state, into a
 The check state needs no write buffer. A waiting sign word stays one beat at
 most in the write-data register of its macro, because sign reads of one macro
 are never in consecutive beats. The seven state words of a layer are all
-written before the next layer's held state is due. The RTL asserts both facts,
-and the reference model counts no check-state stall at any rate.
+written before the next layer's held state is due. The RTL asserts both facts.
+The reference model counts at most one check-state stall beat an iteration,
+only at M = 10 and in layer 1, whose old-state prefetch shares its macro with
+the last sign and state writes of the iteration before.
 
 6.4 Passes and stopping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,15 +575,15 @@ by rule, its length in beats and its length in cycles at each lane count.
 ====  =====  ======  ====  ====  =====  ====  =====  =========  =========
 M     Edges  Column  Bank  Held  Check  Pair  Beats  128 lanes  64 lanes
 ====  =====  ======  ====  ====  =====  ====  =====  =========  =========
-6     274    49      7     3     0      1     334    334        668
-8     280    33      7     1     0      3     324    324        648
-10    286    2       13    1     0      6     308    308        616
+6     279    61      2     1     0      3     346    346        692
+8     287    24      17    7     0      3     338    338        676
+10    295    0       11    3     1      2     312    312        624
 ====  =====  ======  ====  ====  =====  ====  =====  =========  =========
 
 The bound applies at M = 10. It is 380 cycles at 128 lanes and 680 cycles
-(340 beats) at 64 lanes, which leaves 94 and 54 stall beats against the 22
-that the model counts. The workload run measures 308 cycles at 128 lanes and
-616 cycles at 64 lanes, equal to the model (run 008).
+(340 beats) at 64 lanes, which leaves 85 and 45 stall beats against the 17
+that the model counts. The workload run measures 312 cycles at 128 lanes and
+624 cycles at 64 lanes, equal to the model.
 
 6.6 Load and output
 ~~~~~~~~~~~~~~~~~~~
@@ -1052,7 +1063,7 @@ made each.
 ====================================  =========================================  ======================
 Figure                                Value                                      Run
 ====================================  =========================================  ======================
-Longest iteration at M = 10           308 cycles at 128 lanes, 616 at 64 lanes   ``workload``, run 008
+Longest iteration at M = 10           312 cycles at 128 lanes, 624 at 64 lanes   ``workload``
 Encode cycles at M = 10               869 at either lane count                   ``workload``
 Stall beats per rate and rule         section 6.5                                reference model
 Girth of each rate                    6 at every rate                            construction script
@@ -1076,7 +1087,7 @@ The level is ``ldpc_codec`` and its limits stand in
 ``signoff/ldpc_codec.limits.toml``. The modes are ``func`` and ``shift``, and
 the clocks are ``clk`` and ``pclk`` in both. The sign-off goals hold the
 iteration figure to 380 cycles, the bound at 128 lanes, and the encode figure
-to 900 cycles, which 128 lanes meets with 308 and 869 cycles. The sign-off command checks the testbench on RTL and
+to 900 cycles, which 128 lanes meets with 312 and 869 cycles. The sign-off command checks the testbench on RTL and
 netlists, equivalence, clock-domain crossings, setup and hold in every mode at
 the slow and fast corners with extracted parasitics and 5% OCV, port budgets,
 electrical rules, the layout, the power grid, static IR drop, DRC and LVS.
