@@ -665,7 +665,9 @@ module ldpc_codec_tb;
 
   bit            enc_busy;
   int            enc_first_beats;
+  int            enc_beats_taken;
   bit            enc_in_flight;
+  bit            enc_open;
 
   function automatic cw_item_t enc_expectation(input enc_job_t job);
     cw_item_t item;
@@ -721,8 +723,10 @@ module ldpc_codec_tb;
               enc_first_beats++;
             end
             if (job.rate != 2'd3 && beat < DATA_BEATS) cw_forward.push_back(value);
+            enc_beats_taken++;
           end
           clk_step();
+          if (accepted && epoch == core_epoch) enc_open = beat != job.beats - 1;
           if (accepted && beat == job.beats - 1 && epoch == core_epoch) enc_in_flight = 1'b1;
         end while (!accepted && epoch == core_epoch);
         beat++;
@@ -776,6 +780,7 @@ module ldpc_codec_tb;
       cw_beat       = 0;
       cw_held       = 1'b0;
       enc_in_flight = 1'b0;
+      enc_open      = 1'b0;
     end else begin
       if (cw_held) begin
         if (cw_valid !== 1'b1) fail("cw_valid dropped before the beat was taken");
@@ -788,8 +793,9 @@ module ldpc_codec_tb;
       // enc_ready stays low from enc_last until the codeword has left
       if (enc_in_flight && enc_ready === 1'b1 && !(cw_valid === 1'b1 && cw_ready === 1'b1 && cw_last === 1'b1))
         fail("enc_ready high while a codeword is in the encoder");
-      if (gen_valid_known && !gen_valid_model && enc_ready === 1'b1)
-        fail("enc_ready high while GEN_VALID is clear");
+      // A clear GEN_VALID holds back the first beat of a codeword only
+      if (gen_valid_known && !gen_valid_model && enc_ready === 1'b1 && !enc_open)
+        fail("enc_ready high for a first beat while GEN_VALID is clear");
 
       if (cw_valid === 1'b1 && cw_ready === 1'b1) begin
         if (cw_expected.size() == 0) begin
@@ -1107,6 +1113,10 @@ module ldpc_codec_tb;
     int          other;
     int          done_before;
     int          targets [2];
+    int          taken_before;
+    int          first_before;
+    int          sent_before;
+    int          polls;
     longint      load_end;
     logic [11:0] unmapped [6];
 
@@ -1177,7 +1187,7 @@ module ldpc_codec_tb;
     set_gen_valid(1'b1);
 
     // Generator writes refused while a codeword is in the encoder, with GEN_VALID clear.
-    // The first codeword comes in slowly, so clearing GEN_VALID holds it in the encoder.
+    // The first codeword comes in slowly, so it is still in the encoder when GEN_VALID clears.
     enc_jobs.push_back(encode_job(0, 90));
     for (int i = 1; i < enc_cases; i++) enc_jobs.push_back(encode_job(i));
     while (enc_first_beats == 0) @(posedge clk);
@@ -1189,6 +1199,30 @@ module ldpc_codec_tb;
     set_gen_valid(1'b1);
     wait_idle();
     apb_check(ADDR_STATUS, 32'd4, "STATUS idle");
+
+    // Reload with a codeword partly in. Clearing GEN_VALID holds back the next
+    // codeword only, so the started one finishes with the old words, the
+    // encoder empties and the reload is taken.
+    index        = find_enc_case(0);
+    taken_before = enc_beats_taken;
+    first_before = enc_first_beats;
+    sent_before  = cw_done;
+    enc_jobs.push_back(encode_job(index, 90));
+    while (enc_beats_taken < taken_before + 10) @(posedge clk);
+    set_gen_valid(1'b0);
+    if (!enc_open) fail("codeword complete before GEN_VALID was cleared");
+    enc_jobs.push_back(encode_job(index));
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, value);
+      polls++;
+    end while (value[1] && polls < 100);
+    if (value[1]) fail($sformatf("encoder still busy %0d reads after GEN_VALID was cleared in a codeword", polls));
+    if (cw_done != sent_before + 1) fail("codeword started before the reload did not come out");
+    if (enc_first_beats != first_before + 1) fail("a codeword started while GEN_VALID was clear");
+    load_generator(3'b001);
+    wait_idle();
+    if (cw_done != sent_before + 2) fail("codeword waiting for GEN_VALID did not come out after the reload");
 
     // Decoder status and counters
     apb_write(ADDR_DEC_COUNT, 32'd0);
@@ -1707,7 +1741,9 @@ module ldpc_codec_tb;
     soft_started      = 0;
     soft_last_cycle   = 0;
     enc_first_beats   = 0;
+    enc_beats_taken   = 0;
     enc_in_flight     = 1'b0;
+    enc_open          = 1'b0;
     dec_ready_mode    = 0;
     dec_ready_percent = 100;
     cw_ready_mode     = 0;
