@@ -104,10 +104,12 @@ the RTL. It holds 200 used words. Loading takes these steps:
 4. Write 1 to GEN_CTRL.
 
 This is 802 writes. At seven ``pclk`` cycles a write it takes about 56 us,
-against no throughput target. To reload later, firmware stops encoder traffic,
-waits until STATUS shows the encoder idle, clears GEN_VALID and repeats the
-sequence. Generator writes are refused while GEN_VALID is set or a codeword is
-in the encoder, and the memory cannot be read back over APB.
+against no throughput target. To reload later, firmware clears GEN_VALID,
+which holds back the first beat of the next codeword, waits until STATUS shows
+the encoder idle and repeats steps 2 to 4. A codeword that had started when
+GEN_VALID cleared completes with the old words first. Generator writes are
+refused while GEN_VALID is set or a codeword is in the encoder, and the memory
+cannot be read back over APB.
 
 -----------------
 6. M7 reservation

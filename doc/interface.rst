@@ -272,8 +272,9 @@ testbench measures 869 cycles.
 
 ``enc_ready`` is low in the following cases:
 
-* GEN_VALID is clear. This includes the middle of a codeword, which then holds
-  at its next beat until GEN_VALID is set again.
+* GEN_VALID is clear and the next beat is the first of a codeword. Once the
+  first beat of a codeword has been accepted, its later beats are taken
+  whatever GEN_VALID is.
 * The beat with ``enc_last`` has been accepted and the codeword's last
   ``cw_*`` beat has not yet been sent. ``enc_ready`` is low from the cycle
   after the beat with ``enc_last``.
@@ -435,11 +436,11 @@ the testbench must accept both.
 | GEN_DATA3) while GEN_VALID is set or a   | data registers included.                                           |
 | codeword is in the encoder               |                                                                    |
 +------------------------------------------+--------------------------------------------------------------------+
-| GEN_VALID cleared while a codeword is in | ``enc_ready`` falls, and any data beats of the codeword not yet    |
-| the encoder                              | accepted wait until GEN_VALID is set again. The accepted beats,    |
-|                                          | the multiply and the output go on. The codeword completes with the |
-|                                          | generator words unchanged, because generator writes stay refused   |
-|                                          | while it is in the encoder.                                        |
+| GEN_VALID cleared while a codeword is in | The codeword completes. Its remaining beats are accepted, and its  |
+| the encoder                              | parity is formed with the generator words unchanged, because       |
+|                                          | generator writes stay refused until its last ``cw_*`` beat has     |
+|                                          | been sent. The first beat of the next codeword waits until         |
+|                                          | GEN_VALID is set again.                                            |
 +------------------------------------------+--------------------------------------------------------------------+
 | Counter event and a clearing write in    | The event counts after the clear, so the field reads 1 afterwards, |
 | the same ``clk`` cycle                   | and ITER_CYCLES holds the new length.                              |

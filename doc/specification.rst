@@ -644,10 +644,17 @@ last beat of the current one has been sent.
 7.3 Generator protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``enc_ready`` is low while GEN_VALID is clear. A generator write is refused
-while GEN_VALID is set or a codeword is in the encoder, so the words cannot
-change under a multiply and the multiply's reads never meet a write on the
-single-port macro. Firmware clears GEN_VALID, reloads and sets it again.
+While GEN_VALID is clear the encoder takes no first beat of a codeword. A
+codeword whose first beat was taken goes on taking its beats whatever
+GEN_VALID is, and completes with the words it started with. A generator write
+is refused while GEN_VALID is set or a codeword is in the encoder, so the words
+cannot change under a multiply and the multiply's reads never meet a write on
+the single-port macro.
+
+To reload, firmware clears GEN_VALID, waits until STATUS shows the encoder
+idle, writes the words and sets GEN_VALID again. Clearing GEN_VALID in the
+middle of a codeword is legal. The codeword then completes with the old words
+before the encoder shows idle, and the reload is taken after it.
 
 --------------------
 8. Clocks and resets

@@ -50,6 +50,7 @@ module enc_accumulate
   logic       discard;
   logic       closing;
   logic       closing_next;
+  logic       open_next;
   logic       error_pending;
   logic [5:0] column;
   logic [1:0] rate_held;
@@ -140,11 +141,16 @@ module enc_accumulate
   // one taken in this cycle and the one taken in the next.
   assign ready_load = 4'(reserved) + 4'(beat_push) + 4'(enc_ready);
 
+  // A clear GEN_VALID holds back only the first beat of a codeword. A
+  // codeword already started must finish, because generator writes stay
+  // refused until it has left.
+  assign open_next = accept ? !enc_last : in_codeword;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enc_ready <= 1'b0;
     end else begin
-      enc_ready <= gen_valid && !closing_next && (ready_load < 4'(CAPACITY));
+      enc_ready <= (gen_valid || open_next) && !closing_next && (ready_load < 4'(CAPACITY));
     end
   end
 
