@@ -155,7 +155,7 @@ def decode(code, rate, soft, table, norm=DEFAULT_NORM, max_iter=DEFAULT_MAX_ITER
     states = [None] * len(layers)
     signs = [None] * len(layers)
     passes = []
-    notes = {"verify_dirty": 0, "high_position": 0}
+    notes = {"verify_dirty": 0, "high_position": 0, "last_corrects": 0}
 
     def recovered(state, sign_bits, degree):
         min1, min2, position, product = state
@@ -216,12 +216,15 @@ def decode(code, rate, soft, table, norm=DEFAULT_NORM, max_iter=DEFAULT_MAX_ITER
             states[number] = state
             signs[number] = sign_bits
 
-        if clean:
+        # A verify pass always follows iteration MAX_ITER, because the write-back
+        # of a layer that read dirty can still leave a valid codeword.
+        if clean or iteration == max_iter:
             passes.append(("verify", iteration))
             verdicts = [layer_clean(n, order, shifts) for n, (order, shifts) in enumerate(layers)]
             if all(verdicts):
+                notes["last_corrects"] += not clean
                 return result(posterior, True, iteration, passes, notes)
-            notes["verify_dirty"] += 1
+            notes["verify_dirty"] += clean
 
     return result(posterior, False, max_iter, passes, notes)
 

@@ -45,6 +45,7 @@ FLAG_NORM         = 1 << 4
 FLAG_TABLE        = 1 << 5
 FLAG_NOISELESS    = 1 << 6
 FLAG_BURST        = 1 << 7
+FLAG_LAST_FIXES   = 1 << 8
 
 BURST = "burst"
 
@@ -57,6 +58,7 @@ FLAG_NAMES = [
     (FLAG_TABLE, "table"),
     (FLAG_NOISELESS, "noiseless"),
     (FLAG_BURST, "burst"),
+    (FLAG_LAST_FIXES, "last corrects"),
 ]
 
 # ----------------------------------------------------------------------------
@@ -94,6 +96,19 @@ VERIFY_DIRTY_CASES = [
     (1, 2001159, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
     (2, 3000517, BURST, 3, 6, 10, FLAG_BURST | FLAG_VERIFY_DIRTY | FLAG_TABLE),
 ]
+
+# Cases whose last allowed iteration reads dirty and still leaves a codeword,
+# which only the verify pass after iteration MAX_ITER finds. The seed is the
+# first one from the given seed whose decoding ends this way, so the list
+# holds after the code tables change.
+LAST_ITERATION_CASES = [
+    (0, 5000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_FIXES),
+    (1, 6000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_FIXES),
+    (2, 7000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_FIXES),
+    (2, 7000, 0.50, 0, 6, 10, FLAG_NOISY | FLAG_LAST_FIXES),
+]
+
+SEARCH_LIMIT = 400
 
 # rate, seed, data ("random" or "ones")
 ENCODER_CASES = [
@@ -149,6 +164,8 @@ def decoder_case(code, generator, spec):
         flags |= FLAG_HIGH_MIN1
     if not outcome["success"]:
         flags |= FLAG_FAILS
+    if outcome["notes"]["last_corrects"]:
+        flags |= FLAG_LAST_FIXES
     if norm != model.DEFAULT_NORM:
         flags |= FLAG_NORM
     if table != 0:
@@ -156,6 +173,15 @@ def decoder_case(code, generator, spec):
     return {"rate": rate, "seed": seed, "sigma": sigma, "table": table, "norm": norm,
             "max_iter": max_iter, "soft": soft, "outcome": outcome, "beats": beats,
             "flags": flags}
+
+
+def searched_case(code, generator, spec):
+    rate, first, sigma, table, norm, max_iter, wanted = spec
+    for seed in range(first, first + SEARCH_LIMIT):
+        case = decoder_case(code, generator, (rate, seed, sigma, table, norm, max_iter))
+        if case["outcome"]["success"] and not wanted & ~case["flags"]:
+            return case
+    return case
 
 
 def header_word(number, case):
@@ -205,11 +231,15 @@ def build(out_dir):
                 [value & 0xff for table in TABLES for value in table], 2)
 
     # decoder cases
-    specs = DECODER_CASES + VERIFY_DIRTY_CASES
-    specs = sorted(specs, key=lambda s: s[0])
+    specs = [(spec, False) for spec in DECODER_CASES + VERIFY_DIRTY_CASES]
+    specs += [(spec, True) for spec in LAST_ITERATION_CASES]
+    specs = sorted(specs, key=lambda s: s[0][0])
     headers, soft_words, expect_words, rows = [], [], [], []
-    for number, spec in enumerate(specs):
-        case = decoder_case(code, generator, spec)
+    for number, (spec, searched) in enumerate(specs):
+        if searched:
+            case = searched_case(code, generator, spec)
+        else:
+            case = decoder_case(code, generator, spec)
         if spec[6] & ~case["flags"]:
             problems.append("decoder case %d lacks %s" % (number, flag_text(spec[6] & ~case["flags"])))
         headers.append(header_word(number, case))
@@ -310,6 +340,7 @@ def write_readme(path, rows, encoder_rows):
         "5    table            an LLR table other than table 0",
         "6    noiseless        every bit read at index 0 or 7",
         "7    burst            confident reads with a few rows of confidently wrong bits",
+        "8    last corrects    iteration MAX_ITER read dirty and its verify pass was clean",
         "===  ===============  =========================================================",
         "",
         "4. Decoder cases",
@@ -319,7 +350,8 @@ def write_readme(path, rows, encoder_rows):
         "around read voltages of +1 and -1, with read levels at -0.75 to +0.75 in steps of",
         "0.25, or a burst of random read levels in a few check rows of an otherwise",
         "confident read. Beats is the model's longest iteration at 128 lanes, counted as the",
-        "decoder counts it, so verify passes and the last iteration are not included.",
+        "decoder counts it, from the first read of an iteration to that of the pass after it.",
+        "Verify passes are not counted.",
         "",
         "====  ====  =======  =======  ====  ====  =====  =======  ====  =====  ======================================",
         "Case  Rate  Seed     Channel  Tbl   NORM  Max    Success  Its   Beats  Flags",
