@@ -44,15 +44,17 @@ section 3 allows, before the syndrome of the last layer of the current pass is
 known. That syndrome is known at the end of beat R\ :sub:`last` + 5 of the last
 layer, and it resolves the started pass as follows.
 
-=====================  ===================  ===================================
-Current pass           Every layer clean    Some layer dirty
-=====================  ===================  ===================================
-iteration *i*          verify pass of *i*   iteration *i* + 1, or failure
-verify pass of *i*     success              iteration *i* + 1, or failure
-=====================  ===================  ===================================
+===================================  ===================  ===================
+Current pass                         Every layer clean    Some layer dirty
+===================================  ===================  ===================
+iteration *i*, *i* < MAX_ITER        verify pass of *i*   iteration *i* + 1
+iteration MAX_ITER                   verify pass          verify pass
+verify pass of *i*, *i* < MAX_ITER   success              iteration *i* + 1
+verify pass of MAX_ITER              success              failure
+===================================  ===================  ===================
 
-Failure is reported when *i* equals MAX_ITER. A started pass that decoding does not
-need is abandoned and writes nothing. The resolution comes no later than beat
+Decoding therefore ends only after a verify pass. A started pass that decoding
+does not need is abandoned and writes nothing. The resolution comes no later than beat
 R\ :sub:`0` + 5 of the started pass, before its first write of any kind.
 
 A layer reads check state when it belongs to iteration 2 or later, or when it is
@@ -141,8 +143,9 @@ Both facts are checked by assertions in the RTL.
 
 The cycles of iteration *i* are counted from the beat in which its first edge is
 read to the beat in which the first edge of the next pass is read, times 128 /
-``LANES``. The count is reported once the next pass is known to run. The last
-iteration of a codeword that fails, and every verify pass, have no count.
+``LANES``. The count is reported once the next pass is known to run. Every
+iteration has a count, because a pass always follows it, and no verify pass has
+one.
 
 8. Macro cycles at 64 lanes
 ---------------------------

@@ -393,10 +393,10 @@ sent, and its upper half counts those that failed.
 
 ITER_CYCLES holds iteration lengths in ``clk`` cycles, measured as in section
 6.5 of the specification, so each equals the reference model's beat count
-times 128 / LANES. Only iterations are counted, and neither a verify pass nor
-the last iteration of a codeword that fails. A length is recorded once the
-pass after the iteration is known to run. The lower half keeps the longest
-since the last clear and the upper half the last one.
+times 128 / LANES. Every iteration is counted, the last one of a codeword
+included, and no verify pass. A length is recorded once the pass after the
+iteration is known to run. The lower half keeps the longest since the last
+clear and the upper half the last one.
 
 Every 16-bit counter field wraps from 0xFFFF to 0. A clearing write and an
 event in the same ``clk`` cycle leave the count at 1, and ITER_CYCLES then

@@ -414,17 +414,23 @@ BER of 10^-15, sections 2 and 3).
 5.3 Stopping
 ~~~~~~~~~~~~
 
-A layer is clean when the syndrome of every row is 0. After an iteration in
-which every layer read clean, a verify pass reads every layer in the same order
-and with the same rotations, and writes nothing. If every layer of the verify
-pass is clean, decoding ends with success and the iteration count is the
-number of that iteration. Otherwise the next iteration follows if the count is
-below MAX_ITER.
+A layer is clean when the syndrome of every row is 0. A verify pass reads
+every layer in the same order and with the same rotations as an iteration and
+writes nothing, so it finds whether the stored posteriors form a codeword. A
+verify pass follows every iteration in which every layer read clean. It also
+follows iteration MAX_ITER whether or not that iteration read clean. The
+write-back of a layer that read dirty can correct the last wrong bits, so the
+word can be a codeword at the end of an iteration that did not read clean.
+With MAX_ITER = 1, for example, a word whose errors are all corrected in
+iteration 1 is decoded.
 
-Decoding ends with failure after iteration MAX_ITER when that iteration was not
-clean or its verify pass was dirty. The iteration count is then MAX_ITER. In
-both cases the hard decisions of data columns 0 to 63 are delivered as they
-stand, each de-rotated to natural bit order.
+Decoding ends only after a verify pass. If every layer of the verify pass
+after iteration i is clean, decoding ends with success. If a layer is dirty,
+iteration i + 1 follows when i is below MAX_ITER, and otherwise decoding ends
+with failure. The iteration count in the status is the number of iterations
+run, that is i on success and MAX_ITER on failure. In both cases the hard
+decisions of data columns 0 to 63 are delivered as they stand, each de-rotated
+to natural bit order.
 
 NORM (4 to 8, default 6) and MAX_ITER (1 to 31, default 10) come from the CTRL
 register. A codeword uses the CTRL values and the LLR table in force when its
@@ -533,29 +539,46 @@ The next pass starts as soon as the read order allows, before the syndrome of
 the last layer of the current pass is known. That syndrome is known at the end
 of beat R_last + 5 and resolves the started pass as listed below.
 
-=====================  ===================  ===================================
-Current pass           Every layer clean    Some layer dirty
-=====================  ===================  ===================================
-iteration i            verify pass of i     iteration i + 1, or failure
-verify pass of i       success              iteration i + 1, or failure
-=====================  ===================  ===================================
+===============================  ===================  ===================
+Current pass                     Every layer clean    Some layer dirty
+===============================  ===================  ===================
+iteration i, i < MAX_ITER        verify pass of i     iteration i + 1
+iteration MAX_ITER               verify pass          verify pass
+verify pass of i, i < MAX_ITER   success              iteration i + 1
+verify pass of MAX_ITER          success              failure
+===============================  ===================  ===================
 
-Failure is reported when i equals MAX_ITER. The resolution falls no later than
-beat R_0 + 5 of the started pass, before its first write of any kind, and a
-started pass that decoding does not need writes nothing. A verify pass reads
-posteriors and forms syndromes only. It writes no check state, message or
-posterior, and layer 0 of it reads its signs and old state like the iteration
-that it may turn out to be and uses neither. When decoding ends, output begins
-once every write-back of the last iteration has been made.
+The resolution falls no later than beat R_0 + 5 of the started pass, before
+its first write of any kind, and a started pass that decoding does not need
+writes nothing. A verify pass reads posteriors and forms syndromes only. It
+writes no check state, message or posterior, and layer 0 of it reads its signs
+and old state like the iteration that it may turn out to be and uses neither.
+When decoding ends, output begins once every write-back of the last iteration
+has been made.
+
+The verify pass after iteration MAX_ITER has the schedule of any verify pass,
+and decoding ends at beat R_last + 5 of its last layer. A codeword that uses
+all MAX_ITER iterations, whether it then succeeds or fails, therefore spends
+one verify pass between beat R_last + 5 of iteration MAX_ITER and the end of
+decoding. That time equals the length of a verify pass in the report of
+``python3 model/schedule.py`` and is listed below.
+
+====  =====  =========  =========
+M     Beats  128 lanes  64 lanes
+====  =====  =========  =========
+6     300    300        600
+8     311    311        622
+10    293    293        586
+====  =====  =========  =========
 
 6.5 Iteration cycles and budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cycles of iteration i are counted from the beat of its first edge read to
-the beat of the first edge read of the next pass, times 128 / ``LANES``. Only
-iterations are counted. A verify pass and the last iteration of a codeword
-that fails have no count. The register ITER_CYCLES keeps the longest count
-since it was cleared and the last one.
+the beat of the first edge read of the next pass, times 128 / ``LANES``. Every
+iteration is followed by a pass and is counted, and no verify pass is
+counted. The register ITER_CYCLES keeps the longest count since it was
+cleared and the last one.
 
 The reference model (``python3 model/schedule.py``) counts every beat of every
 pass. The longest iteration of each rate is listed below with its stall beats

@@ -522,6 +522,7 @@ module dec_sequencer
   logic       resolve_clean;
   pass_t      resolved;
   logic       resolve_done;
+  logic       final_iteration;
 
   if (HALF) begin : g_dirty
     logic layer_dirty_q;
@@ -539,15 +540,19 @@ module dec_sequencer
 
   logic layer_end;
 
+  // Iteration MAX_ITER is followed by a verify pass even when it read dirty,
+  // because its own write-backs may have left a codeword. Decoding therefore
+  // ends only on a verify pass.
   always_comb begin
-    layer_end     = decoding && stage_q[5].valid && stage_q[5].is_edge && stage_q[5].last;
-    resolve       = layer_end && stage_q[5].final_layer;
-    resolve_clean = !(dirty_acc_q || layer_dirty);
-    resolve_done  = 1'b0;
-    resolved      = SPECULATIVE;
-    if (stage_q[5].is_real && resolve_clean) begin
+    layer_end       = decoding && stage_q[5].valid && stage_q[5].is_edge && stage_q[5].last;
+    resolve         = layer_end && stage_q[5].final_layer;
+    resolve_clean   = !(dirty_acc_q || layer_dirty);
+    final_iteration = !(iteration_q < max_iter_q);
+    resolve_done    = 1'b0;
+    resolved        = SPECULATIVE;
+    if (stage_q[5].is_real && (resolve_clean || final_iteration)) begin
       resolved = VERIFY;
-    end else if (!resolve_clean && iteration_q < max_iter_q) begin
+    end else if (!resolve_clean && !final_iteration) begin
       resolved = REAL;
     end else begin
       resolve_done = 1'b1;
@@ -980,7 +985,7 @@ module dec_sequencer
   always_ff @(posedge clk) begin
     if (step) begin
       if (resolve && resolve_done) begin
-        success_q        <= stage_q[5].is_real ? 1'b0 : resolve_clean;
+        success_q        <= resolve_clean;
         output_column_q  <= '0;
         output_bank_q    <= column_bank(rate_q, 7'd0);
         output_address_q <= column_address(rate_q, 7'd0);
@@ -1102,7 +1107,7 @@ module dec_sequencer
         end
         if (resolve) begin
           outcome_valid_q <= 1'b1;
-          outcome_emit_q  <= stage_q[5].is_real && !resolve_done;
+          outcome_emit_q  <= stage_q[5].is_real;
         end
       end
     end
@@ -1132,7 +1137,7 @@ module dec_sequencer
       iteration_cycles <= HALF ? {span_q[14:0], 1'b0} : span_q;
     end
     if (step && resolve && resolve_done) begin
-      done_failed <= stage_q[5].is_real || !resolve_clean;
+      done_failed <= !resolve_clean;
     end
   end
 
