@@ -11,7 +11,7 @@ LDPC Codec Design Review
 1. Review of the plan
 ---------------------
 
-The block plan was reviewed once, before design work, from the requirements and
+The block plan was first reviewed before design work, from the requirements and
 the plan alone. The review worked concrete cases through the plan in three
 directions: ordinary operation, limits, errors and mode changes, and the
 budgets. It recomputed the budgets and kept only faults that a failing case
@@ -138,3 +138,35 @@ on the construction script and were not checked in the review. The reference
 model counts 22 stall beats an iteration at M = 10, against 94 at 128 lanes and
 54 at 64 lanes, and the ``workload`` run measures 308 and 616 cycles
 (run 008).
+
+
+----------------------------
+4. Second review of the plan
+----------------------------
+
+The plan was reviewed a second time, again from the requirements and the plan
+alone, by working concrete cases through it. The findings that held are listed
+below with their fix and the test that covers each. Each test failed on the
+design before its fix and passes after it.
+
++------+--------------------------------------+----------+------------------------------+----------------------------------+
+| No.  | Failing case                         | Severity | Fix                          | Covered by                       |
++======+======================================+==========+==============================+==================================+
+| S1   | GEN_VALID is cleared for a reload    | serious  | A clear GEN_VALID holds back | ``apb``, which clears GEN_VALID  |
+|      | after 10 of 64 data beats.           |          | only the first beat of a     | ten beats into a slow codeword,  |
+|      | ``enc_ready`` stays low, so the      |          | codeword. A started codeword | polls STATUS until the encoder   |
+|      | other 54 beats are never taken and   |          | takes its other beats and    | is idle, reloads and then        |
+|      | the codeword stays in the encoder,   |          | completes with the old       | encodes the codeword that        |
+|      | where it makes every generator write |          | words, and the reload is     | waited. Before the fix the       |
+|      | end with PSLVERR. Only setting       |          | taken once the encoder is    | encoder was still busy after 100 |
+|      | GEN_VALID again or a core reset ends |          | idle.                        | reads.                           |
+|      | the wait.                            |          |                              |                                  |
++------+--------------------------------------+----------+------------------------------+----------------------------------+
+| S2   | With MAX_ITER = 1, or in iteration   | serious  | A verify pass always follows | ``rates`` with the test-set      |
+|      | 10 of 10, a layer reads a nonzero    |          | iteration MAX_ITER, and its  | cases flagged as corrected in    |
+|      | syndrome and its write-back corrects |          | result sets the success      | the last iteration, at MAX_ITER  |
+|      | the last wrong bit. A verify pass    |          | flag. The iteration count is | = 1 at every rate and at         |
+|      | followed only a clean iteration, so  |          | the number of iterations     | MAX_ITER = 10 at M = 10. Before  |
+|      | the valid codeword was reported as   |          | run, and every iteration has | the fix each ended with success  |
+|      | failed.                              |          | an ITER_CYCLES count.        | 0.                               |
++------+--------------------------------------+----------+------------------------------+----------------------------------+

@@ -1018,17 +1018,19 @@ Run                Covers                                                       
 ``workload``       16 codewords at M = 10 back to back with 22 encodes alongside,     R3, R10
                    ITER_CYCLES and encode time against their bounds, the traffic
                    window for the power activity
-``rates``          every decoder case of the test set at all three rates (verify      R1, R2, R4
-                   pass clean and dirty, min1 beyond position 31, other NORM and
-                   tables, failing) and every encoder case, DEC_COUNT
+``rates``          every decoder case of the test set at all three rates (verify      R1, R2, R4,
+                   pass clean and dirty, min1 beyond position 31, other NORM and      S2
+                   tables, corrected in the last allowed iteration with MAX_ITER
+                   of 1 and 10, failing) and every encoder case, DEC_COUNT
 ``backpressure``   random gaps on both inputs, random ready on both outputs, wrong    R10
 (seeds 1 and 2)    framing at random, ITER_CYCLES and the counters afterwards
 ``apb``            register defaults, reads and writes, refused CTRL values,          R7
                    read-only, unmapped and unaligned addresses, LLR tables,
-                   generator loading and GEN_ADDR wrap, generator writes refused
-                   while GEN_VALID is set or a codeword is in the encoder, STATUS,
-                   counter clears, an LLR table write held by a load, CTRL and LLR
-                   writes during traffic
+                   generator loading and GEN_ADDR wrap, generator writes refused      S1
+                   while GEN_VALID is set or a codeword is in the encoder, a
+                   reload with GEN_VALID cleared in the middle of a codeword,
+                   STATUS, counter clears, an LLR table write held by a load, CTRL
+                   and LLR writes during traffic
 ``core_reset``     ``rst_n`` alone in mid-traffic with both outputs stalled, an       R5, R8
 (seeds 1 and 2)    access pending at the reset, accesses in reset and across its
                    end, a soft beat, an encoder beat and a read in the first cycle
