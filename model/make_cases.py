@@ -37,15 +37,15 @@ TABLES = [
 # Case flags, dec_header.hex [63:48]
 # ----------------------------------------------------------------------------
 
-FLAG_NOISY        = 1 << 0
-FLAG_VERIFY_DIRTY = 1 << 1
-FLAG_HIGH_MIN1    = 1 << 2
-FLAG_FAILS        = 1 << 3
-FLAG_NORM         = 1 << 4
-FLAG_TABLE        = 1 << 5
-FLAG_NOISELESS    = 1 << 6
-FLAG_BURST        = 1 << 7
-FLAG_LAST_FIXES   = 1 << 8
+FLAG_NOISY         = 1 << 0
+FLAG_VERIFY_DIRTY  = 1 << 1
+FLAG_HIGH_MIN1     = 1 << 2
+FLAG_FAILS         = 1 << 3
+FLAG_NORM          = 1 << 4
+FLAG_TABLE         = 1 << 5
+FLAG_NOISELESS     = 1 << 6
+FLAG_BURST         = 1 << 7
+FLAG_LAST_CORRECTS = 1 << 8
 
 BURST = "burst"
 
@@ -58,7 +58,7 @@ FLAG_NAMES = [
     (FLAG_TABLE, "table"),
     (FLAG_NOISELESS, "noiseless"),
     (FLAG_BURST, "burst"),
-    (FLAG_LAST_FIXES, "last corrects"),
+    (FLAG_LAST_CORRECTS, "last corrects"),
 ]
 
 # ----------------------------------------------------------------------------
@@ -102,10 +102,10 @@ VERIFY_DIRTY_CASES = [
 # first one from the given seed whose decoding ends this way, so the list
 # holds after the code tables change.
 LAST_ITERATION_CASES = [
-    (0, 5000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_FIXES),
-    (1, 6000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_FIXES),
-    (2, 7000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_FIXES),
-    (2, 7000, 0.50, 0, 6, 10, FLAG_NOISY | FLAG_LAST_FIXES),
+    (0, 5000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_CORRECTS),
+    (1, 6000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_CORRECTS),
+    (2, 7000, 0.30, 0, 6, 1, FLAG_NOISY | FLAG_LAST_CORRECTS),
+    (2, 7000, 0.50, 0, 6, 10, FLAG_NOISY | FLAG_LAST_CORRECTS),
 ]
 
 SEARCH_LIMIT = 400
@@ -165,7 +165,7 @@ def decoder_case(code, generator, spec):
     if not outcome["success"]:
         flags |= FLAG_FAILS
     if outcome["notes"]["last_corrects"]:
-        flags |= FLAG_LAST_FIXES
+        flags |= FLAG_LAST_CORRECTS
     if norm != model.DEFAULT_NORM:
         flags |= FLAG_NORM
     if table != 0:
