@@ -1078,8 +1078,8 @@ in use (380 or 680 cycles) and to 900 cycles.
 ~~~~~~~~~~~~
 
 The bench check of sign-off passes all eleven runs at 128 lanes, and also at
-64 lanes, in about 19 s of simulation. The figures measured so far are listed below with the run that
-made each.
+64 lanes, in about 25 s of simulation. The figures measured so far are listed
+below with the run that made each.
 
 ====================================  =========================================  ======================
 Figure                                Value                                      Run
