@@ -37,6 +37,8 @@ module ldpc_codec_tb;
   localparam int          ITERATION_BOUND_64 = 680;
   localparam int          ENCODE_BOUND       = 900;
   localparam int          APB_TIMEOUT        = 20000;
+  localparam int          APB_PROMPT_WAITS   = 12;
+  localparam int          CORE_OPEN_PCLKS    = 11;
 
   // ===========================================================================
   // Ports and design
@@ -359,6 +361,8 @@ module ldpc_codec_tb;
   bit            apb_lock;
   bit            apb_abandoned;
   int            apb_accesses;
+  int            apb_waited;
+  int            apb_waited_max;
 
   always @(negedge presetn) begin
     apb_psel    <= 1'b0;
@@ -411,6 +415,10 @@ module ldpc_codec_tb;
       end
     end
 
+    apb_waited = waited;
+    if (!apb_abandoned && waited > APB_PROMPT_WAITS)
+      fail($sformatf("APB access to 0x%03h took %0d wait states", address, waited));
+    if (waited > apb_waited_max) apb_waited_max = waited;
     pclk_step();
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
@@ -492,7 +500,19 @@ module ldpc_codec_tb;
   bit            soft_busy;
   int            soft_serial;
   int            soft_started;
-  longint        soft_last_cycle;
+
+  // soft_hold pauses a codeword after its first beat. soft_loading is high
+  // from its first beat accepted to its last, and soft_load_edges counts
+  // both edges, so an APB access can tell whether a load began or ended
+  // while it was open.
+  bit            soft_hold;
+  bit            soft_loading;
+  int            soft_load_edges;
+
+  always @(negedge rst_n) begin
+    if (soft_loading) soft_load_edges++;
+    soft_loading = 1'b0;
+  end
 
   function automatic dec_item_t soft_expectation(input soft_job_t job);
     dec_item_t item;
@@ -527,7 +547,7 @@ module ldpc_codec_tb;
       beat      = 0;
 
       while (beat < job.beats && epoch == core_epoch) begin
-        if (beat > 0 && job.gap_percent > 0 && chance(job.gap_percent)) begin
+        if (beat > 0 && (soft_hold || (job.gap_percent > 0 && chance(job.gap_percent)))) begin
           soft_valid <= 1'b0;
           soft_data  <= {3{random_block()}};
           soft_last  <= random_word()[0];
@@ -549,8 +569,13 @@ module ldpc_codec_tb;
           if (accepted && beat == 0) begin
             dec_expected.push_back(soft_expectation(job));
             soft_started = job.serial;
+            soft_loading = 1'b1;
+            soft_load_edges++;
           end
-          if (accepted && beat == job.beats - 1) soft_last_cycle = cycle;
+          if (accepted && beat == job.beats - 1) begin
+            soft_loading = 1'b0;
+            soft_load_edges++;
+          end
           clk_step();
         end while (!accepted && epoch == core_epoch);
         beat++;
@@ -577,6 +602,22 @@ module ldpc_codec_tb;
     job.serial       = 0;
     return job;
   endfunction
+
+  // An LLR table write is refused while a codeword is being loaded. One
+  // during which a load began or ended may go either way.
+  task automatic llr_write(input int entry, input logic [5:0] value, output bit refused);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          loading;
+    int          edges;
+    loading = soft_loading;
+    edges   = soft_load_edges;
+    apb_transfer(1'b1, ADDR_LLR + 12'(4 * entry), {26'd0, value}, rdata, slverr);
+    refused = slverr;
+    if (apb_abandoned) return;
+    if (edges == soft_load_edges && slverr !== loading)
+      fail($sformatf("LLR entry %0d written %s a load: PSLVERR %0b", entry, loading ? "during" : "outside", slverr));
+  endtask
 
   // ===========================================================================
   // Decoded output monitor
@@ -948,7 +989,7 @@ module ldpc_codec_tb;
     #1.3;
     presetn = 1'b1;
     core_reset_release();
-    repeat (3) @(posedge pclk);
+    repeat (CORE_OPEN_PCLKS) @(posedge pclk);
   endtask
 
   // ===========================================================================
@@ -1105,9 +1146,11 @@ module ldpc_codec_tb;
     logic [31:0] value;
     int          index;
     int          other;
+    int          entry;
+    bit          refused;
+    bit          ended;
     int          done_before;
     int          targets [2];
-    longint      load_end;
     logic [11:0] unmapped [6];
 
     unmapped = '{12'h034, 12'h005, 12'h0FC, 12'h180, 12'h102, 12'hFFF};
@@ -1216,19 +1259,58 @@ module ldpc_codec_tb;
     apb_write(ADDR_DEC_ERRORS, 32'h0);
     apb_write(ADDR_ENC_ERRORS, 32'h0);
 
-    // LLR table write during a load waits for the load to end
+    // LLR table write during a load, with the flash side paused, ends at
+    // once with PSLVERR and leaves the table and the codeword as they were
     index = find_dec_case(-1, 1);
+    entry = 8 * case_table(index) + 1;
     set_ctrl(case_ctrl(index));
     done_before = dec_done;
-    push_soft(case_job(index, 85));
+    soft_hold = 1'b1;
+    push_soft(case_job(index));
     wait_soft_started();
     wait_cycles(30);
-    load_end = soft_last_cycle;
-    if (!soft_busy) fail("load over before the LLR table write started");
-    apb_write(ADDR_LLR + 12'(4 * (8 * case_table(index) + 1)), 32'h0000_0021);
-    if (soft_last_cycle == load_end) fail("LLR table write completed during a decoder load");
+    ended = 1'b0;
+    fork
+      begin
+        llr_write(entry, 6'h21, refused);
+        ended = 1'b1;
+      end
+      begin
+        repeat (APB_PROMPT_WAITS + 3) @(posedge pclk);
+        if (!ended) begin
+          fail($sformatf("LLR table write still open %0d pclk cycles into a paused load", APB_PROMPT_WAITS + 3));
+          soft_hold = 1'b0;
+        end
+      end
+    join
+    if (!refused) fail("LLR table write during a paused load not refused");
+    apb_check(ADDR_LLR + 12'(4 * entry), {26'd0, llr_image[entry][5:0]}, "LLR entry after a refused write");
+    soft_hold = 1'b0;
     wait_decoded(done_before + 1);
-    apb_check(ADDR_LLR + 12'(4 * (8 * case_table(index) + 1)), 32'h0000_0021, "LLR entry written after the load");
+
+    // An APB reset during an LLR write to a paused load, then a CTRL write in
+    // the first cycle after it. The CTRL write must be carried out and
+    // answered on its own, before the load resumes.
+    done_before = dec_done;
+    soft_hold = 1'b1;
+    push_soft(case_job(index));
+    wait_soft_started();
+    wait_cycles(30);
+    fork
+      llr_write(entry, 6'h21, refused);
+      apb_reset_pulse(random_range(25000, 45000));
+    join
+    fork
+      apb_write(ADDR_CTRL, 32'h0000_0B05);
+      begin
+        repeat (30) @(posedge pclk);
+        soft_hold = 1'b0;
+      end
+    join
+    ctrl_model = 32'hFFFF_FFFF;
+    apb_check(ADDR_CTRL, 32'h0000_0B05, "CTRL written after an APB reset during a paused load");
+    wait_decoded(done_before + 1);
+    apb_check(ADDR_LLR + 12'(4 * entry), {26'd0, llr_image[entry][5:0]}, "LLR entry after a write cut by APB reset");
     load_llr_tables();
 
     // CTRL written during a codeword counts from the next one
@@ -1268,7 +1350,7 @@ module ldpc_codec_tb;
     wait_soft_started();
     apb_write(ADDR_CTRL, {19'd0, 5'd1, 4'd0, case_norm(other) == 4'd8 ? 4'd4 : 4'd8});
     ctrl_model = 32'hFFFF_FFFF;
-    apb_write(ADDR_LLR + 12'(4 * 8 * case_table(other)), 32'h0000_0021);
+    llr_write(8 * case_table(other), 6'h21, refused);
     wait_idle();
     load_llr_tables();
   endtask
@@ -1281,6 +1363,8 @@ module ldpc_codec_tb;
     logic [31:0] value;
     logic [31:0] rdata;
     bit          slverr;
+    bit          refused;
+    int          refused_count;
     int          index;
     int          done_before;
     soft_job_t   job;
@@ -1305,7 +1389,7 @@ module ldpc_codec_tb;
     for (int i = 0; i < 3; i++) enc_jobs.push_back(encode_job(find_enc_case(0)));
     while (!(dec_valid === 1'b1 && cw_valid === 1'b1)) @(posedge clk);
     for (int entry = 0; entry < 32; entry++)
-      apb_write(ADDR_LLR + 12'(4 * entry), 32'((entry * 37 + 5) & 6'h3f) ^ llr_default(entry) ^ 32'h1);
+      llr_write(entry, 6'((entry * 37 + 5) ^ llr_default(entry) ^ 1), refused);
 
     // An access pending when the core goes into reset
     fork
@@ -1400,6 +1484,51 @@ module ldpc_codec_tb;
     enc_jobs.push_back(encode_job(find_enc_case(0)));
     wait_idle();
 
+    // Short core resets around a CTRL write, stepped one clk cycle at a time
+    // from its setup cycle to past the end of an undisturbed access. No
+    // access may hang, and one refused with PSLVERR must leave CTRL at its
+    // default.
+    refused_count = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      logic [31:0] written;
+      bit          ended;
+      int          width;
+      written = offset % 2 == 1 ? 32'h0000_0B05 : 32'h0000_0C07;
+      width   = random_range(4, 7);
+      ended   = 1'b0;
+      fork
+        begin
+          apb_transfer(1'b1, ADDR_CTRL, written, rdata, slverr);
+          ended = 1'b1;
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          wait_cycles(offset);
+          core_reset_assert();
+          wait_cycles(width);
+          core_reset_release();
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (APB_PROMPT_WAITS + 3) @(posedge pclk);
+          if (!ended) begin
+            fail($sformatf("CTRL write still open %0d pclk cycles after a %0d-cycle core reset at cycle %0d of it",
+                           APB_PROMPT_WAITS + 3, width, offset));
+            apb_reset_pulse(0);
+          end
+        end
+      join
+      repeat (CORE_OPEN_PCLKS + 4) @(posedge pclk);
+      apb_read(ADDR_CTRL, value);
+      if (slverr && value != CTRL_DEFAULT)
+        fail($sformatf("CTRL 0x%08h after a write refused across a core reset at cycle %0d of it", value, offset));
+      if (!slverr && value != CTRL_DEFAULT && value != written)
+        fail($sformatf("CTRL 0x%08h after a write across a core reset at cycle %0d of it", value, offset));
+      refused_count += int'(slverr);
+    end
+    note($sformatf("%0d of 48 writes across a short core reset refused", refused_count));
+    ctrl_model = 32'hFFFF_FFFF;
+
     // Both resets together in mid-traffic
     push_soft(case_job(find_dec_case(0, 1)));
     enc_jobs.push_back(encode_job(find_enc_case(0)));
@@ -1413,7 +1542,7 @@ module ldpc_codec_tb;
         core_reset_release();
       end
     join
-    repeat (6) @(posedge pclk);
+    repeat (CORE_OPEN_PCLKS) @(posedge pclk);
     apb_check(ADDR_CTRL, CTRL_DEFAULT, "CTRL after both resets");
     apb_check(ADDR_GEN_CTRL, 32'd0, "GEN_CTRL after both resets");
     apb_check(ADDR_STATUS, 32'd0, "STATUS after both resets");
@@ -1703,9 +1832,12 @@ module ldpc_codec_tb;
     gen_valid_known   = 1'b1;
     apb_lock          = 1'b0;
     apb_accesses      = 0;
+    apb_waited_max    = 0;
     soft_serial       = 0;
     soft_started      = 0;
-    soft_last_cycle   = 0;
+    soft_hold         = 1'b0;
+    soft_loading      = 1'b0;
+    soft_load_edges   = 0;
     enc_first_beats   = 0;
     enc_in_flight     = 1'b0;
     dec_ready_mode    = 0;
@@ -1748,6 +1880,7 @@ module ldpc_codec_tb;
     wait_idle();
     if (dec_expected.size() != 0 || cw_expected.size() != 0) fail("outputs missing at the end");
     note($sformatf("%0d decoded, %0d encoded, %0d APB accesses, %0d cycles", dec_done, cw_done, apb_accesses, cycle));
+    note($sformatf("longest APB access %0d wait states", apb_waited_max));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
