@@ -140,7 +140,7 @@ module cfg_apb (
   typedef enum logic [1:0] {
     IDLE,
     EXECUTE,
-    TABLE_WAIT,
+    TABLE_WRITE,
     DONE
   } access_state_t;
 
@@ -287,19 +287,17 @@ module cfg_apb (
         end
         EXECUTE: begin
           if (access_write && is_llr && aligned) begin
-            state     <= TABLE_WAIT;
+            state     <= TABLE_WRITE;
             llr_write <= 1'b1;
           end else begin
             state       <= DONE;
             acknowledge <= 1'b1;
           end
         end
-        TABLE_WAIT: begin
-          if (llr_write_ready) begin
-            state       <= DONE;
-            acknowledge <= 1'b1;
-            llr_write   <= 1'b0;
-          end
+        TABLE_WRITE: begin
+          state       <= DONE;
+          acknowledge <= 1'b1;
+          llr_write   <= 1'b0;
         end
         DONE: begin
           if (!request_seen) begin
@@ -311,12 +309,16 @@ module cfg_apb (
     end
   end
 
+  // A table write is tried for one cycle and refused while a codeword is
+  // loaded, so a paused load never holds the access open.
   always_ff @(posedge clk) begin
     if (execute) begin
       response_data  <= read_data;
       response_error <= access_error;
       llr_index      <= table_index;
       llr_value      <= access_data[5:0];
+    end else if (state == TABLE_WRITE && !llr_write_ready) begin
+      response_error <= 1'b1;
     end
   end
 
