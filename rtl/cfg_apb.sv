@@ -150,17 +150,25 @@ module cfg_apb (
   logic          access_write;
   logic [31:0]   access_data;
 
+  logic [5:0]    closed_cycles;
+
   ldpc_sync u_request_sync (
     .clk (clk),
     .d   (request),
     .q   (request_seen)
   );
 
-  // A request still high when the core leaves reset may be one that was
-  // already carried out, so requests are taken only after a low is seen.
+  // After a reset the core stays closed for 64 cycles, longer than the pclk
+  // side needs to see the closed level and drop a request raised before it
+  // did, and then opens once the request is low. Opening earlier lets such a
+  // request be carried out and still end with PSLVERR. A request high after
+  // the reset may also be one already carried out before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_open <= 1'b0;
+      closed_cycles <= '0;
+      core_open     <= 1'b0;
+    end else if (closed_cycles != 6'd63) begin
+      closed_cycles <= closed_cycles + 6'd1;
     end else if (!request_seen) begin
       core_open <= 1'b1;
     end
