@@ -85,11 +85,11 @@ those of the run records.
 | R7   | NORM moves from 6 to 8 between two   | serious  | Rate, table, NORM and        | ``apb`` with NORM, MAX_ITER and  |
 |      | iterations, so an edge that had 5    |          | MAX_ITER are captured with   | an LLR table written during      |
 |      | added has 7 subtracted, and the      |          | the first beat, LLR table    | traffic and generator writes     |
-|      | result depends on the synchronizer's |          | writes wait for the load to  | refused, ``failing`` with CTRL   |
-|      | phase. A generator write during the  |          | end, and generator writes    | written in flight, and the       |
-|      | multiply mixes old and new rows and  |          | are refused while GEN_VALID  | generator-write assertion of     |
-|      | meets the multiply's reads on a      |          | is set or a codeword is in   | ``enc_multiply``                 |
-|      | single-port macro.                   |          | the encoder.                 |                                  |
+|      | result depends on the synchronizer's |          | writes are refused during a  | refused, ``failing`` with CTRL   |
+|      | phase. A generator write during the  |          | load (section 4.2), and      | written in flight, and the       |
+|      | multiply mixes old and new rows and  |          | generator writes are refused | generator-write assertion of     |
+|      | meets the multiply's reads on a      |          | while GEN_VALID is set or a  | ``enc_multiply``                 |
+|      | single-port macro.                   |          | codeword is in the encoder.  |                                  |
 +------+--------------------------------------+----------+------------------------------+----------------------------------+
 | R8   | LLR tables behind a clock gate       | minor    | Every clock gate in front of | ``core_reset``, seeds 1 and 2,   |
 |      | enabled by the APB write strobe keep |          | a register with a reset has  | reads back every register        |
@@ -138,3 +138,57 @@ on the construction script and were not checked in the review. The reference
 model counts 22 stall beats an iteration at M = 10, against 94 at 128 lanes and
 54 at 64 lanes, and the ``workload`` run measures 308 and 616 cycles
 (run 008).
+
+----------------------------
+4. Second review of the plan
+----------------------------
+
+The plan was reviewed a second time in the same way, against the design as it
+then stood. Each case that held is described below with the test that shows it
+and the fix.
+
+4.1 A short core reset during an APB access (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case was a core reset shorter than a ``pclk`` period while a request was
+high. If the core-ready level rose again before the ``pclk`` side sampled it,
+the access would never end, because the core ignores a request that it has not
+first seen low. The design had already tied the level to that condition, so the
+level stays low while the request is high, and no access hung. The same reset
+showed another fault, however. A request raised at the ``pclk`` edge just
+before the low arrived was taken by the core, which had reopened as soon as it
+saw the request low, and was carried out after the reset. The access then ended
+with PSLVERR although CTRL held the new value.
+
+The ``core_reset`` run now steps a reset of four to seven cycles across a CTRL
+write, one ``clk`` cycle at a time from the setup cycle to past the end of an
+undisturbed access. Each access must end, and one that ends with PSLVERR must
+leave CTRL at its default. On the old design 11 of the 48 positions failed,
+for example ``CTRL 0x00000c07 after a write refused across a core reset at
+cycle 10 of it``. The fix keeps the level low for 64 ``clk`` cycles after the
+reset before the core looks for the request low, longer than the ``pclk`` side
+needs to see the low and drop its request (specification, section 8.3). With
+the fix 38 of the 48 writes are refused and 10 are carried out, and all leave
+CTRL as their outcome says.
+
+4.2 An LLR table write held open by a paused load (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An LLR table write during a decoder load waited in the core, with the
+acknowledge low, until the load ended. If the flash side paused in mid-load,
+``apb_pready`` stayed low for as long as the pause. An APB reset in that time
+dropped the request, and the next access saw the acknowledge low and raised a
+new request. When the load ended the core carried out the old write and
+acknowledged it, and the ``pclk`` side took that acknowledge as the answer to
+the new access, which was never carried out.
+
+The ``apb`` run pauses a load after its first beat and writes an LLR entry,
+then repeats this with an APB reset during the write and a CTRL write right
+after it, and resumes the load only later. Every access in the testbench must
+also end within 12 wait states. On the old design the LLR write was still open
+after 15 ``pclk`` cycles and the CTRL write took 38 wait states and reported
+success, while CTRL still read ``0x00000a06``. An LLR table write during a load
+is now refused with PSLVERR in a single core cycle, as generator writes are
+while the encoder holds a codeword, so every request is acknowledged within a
+few ``clk`` cycles. LLR writes elsewhere in the testbench accept either
+outcome only when a load began or ended during the access.

@@ -308,9 +308,10 @@ The port is an APB3 slave with 32-bit words and a 12-bit byte address. An
 access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and an access
 phase that lasts until ``apb_pready`` is high. Every access has wait states
 while its request and acknowledge cross between ``pclk`` and ``clk``, and the
-number is not fixed, so the master must wait for ``apb_pready``. A write has
-taken effect in the core when ``apb_pready`` rises. ``apb_prdata`` is 0 when
-``apb_pslverr`` is 1.
+number is not fixed, so the master must wait for ``apb_pready``. It is about
+four and never more than 12, whatever the streams and the core reset do, and
+only an APB reset ends an access sooner. A write has taken effect in the core
+when ``apb_pready`` rises. ``apb_prdata`` is 0 when ``apb_pslverr`` is 1.
 
 An access ends with ``apb_pslverr`` 1, and changes nothing, in these cases:
 
@@ -319,16 +320,21 @@ An access ends with ``apb_pslverr`` 1, and changes nothing, in these cases:
 * a CTRL write with NORM outside 4 to 8 or with MAX_ITER 0
 * a write to GEN_ADDR or GEN_DATA0 to GEN_DATA3 while GEN_VALID is set or a
   codeword is in the encoder
+* a write to an LLR table while a codeword is being loaded, from its first
+  beat accepted at the soft input to its beat with ``soft_last``
 * any access while the core is in reset, as seen through the synchronized
   core-ready level, and an access pending when that level falls
 
-After a core reset the core-ready level rises only once the core has seen the
-request low. With no request pending that is about three ``clk`` cycles and
-two ``pclk`` cycles after ``rst_n`` rises, and an access that starts before
-then ends with ``apb_pslverr``.
+The core-ready level falls with the synchronized core reset and is seen at the
+APB side within three ``pclk`` cycles. After the reset it stays low for 64
+``clk`` cycles and then rises once no request is pending, so even a core reset
+of the minimum width reaches every pending access. An access whose setup cycle
+falls within 100 ``clk`` cycles after ``rst_n`` rises can therefore end with
+``apb_pslverr``. A later one completes normally.
 
-An LLR table write during a decoder load waits with ``apb_pready`` low until
-the load has ended, and then completes normally.
+Firmware writes the LLR tables while no codeword is offered at the soft input,
+for example while STATUS shows the decoder idle, or repeats a refused write. A
+codeword that pauses in mid-load never holds an access open.
 
 ------------
 7. Registers
@@ -417,10 +423,11 @@ the testbench must accept both.
 +------------------------------------------+--------------------------------------------------------------------+
 | Requests                                 | Outcome                                                            |
 +==========================================+====================================================================+
-| LLR table write during a decoder load    | The write waits with ``apb_pready`` low until the beat with        |
-|                                          | ``soft_last`` of the codeword in load has been taken, and then     |
-|                                          | completes. The codeword in load uses the old contents. If the      |
-|                                          | sender stops in mid-codeword, the write waits for it.              |
+| LLR table write during a decoder load    | Refused with ``apb_pslverr`` within the usual wait states, also    |
+|                                          | when the sender pauses in mid-codeword. The table and the codeword |
+|                                          | in load are unchanged. For a write whose access phase sees the     |
+|                                          | first beat or the beat with ``soft_last`` accepted, the order is   |
+|                                          | free, and the write is either refused or carried out whole.        |
 +------------------------------------------+--------------------------------------------------------------------+
 | LLR table write or CTRL write, and the   | A codeword whose first beat is accepted before the setup cycle of  |
 | first beat of a codeword                 | the write uses the old value, and one whose first beat is accepted |
@@ -512,10 +519,9 @@ The outcome of each reset case at the ports is listed below.
 | ``rst_n`` during an APB access           | An access still pending when the synchronized core-ready level     |
 |                                          | falls ends with ``apb_pslverr``.                                   |
 +------------------------------------------+--------------------------------------------------------------------+
-| Access in the first cycle after          | An access that starts within about two ``pclk`` cycles and three   |
-| ``rst_n`` ends                           | ``clk`` cycles after ``rst_n`` rises ends either with              |
-|                                          | ``apb_pslverr`` and no effect, or normally (the order is free). A  |
-|                                          | later access completes normally.                                   |
+| Access in the first cycle after          | An access whose setup cycle falls within 100 ``clk`` cycles after  |
+| ``rst_n`` ends                           | ``rst_n`` rises ends either with ``apb_pslverr`` and no effect, or |
+|                                          | normally (the order is free). A later access completes normally.   |
 +------------------------------------------+--------------------------------------------------------------------+
 | Soft or encoder beat in the first cycle  | The beat is held until ``soft_ready`` or ``enc_ready`` rises, and  |
 | after ``rst_n`` ends                     | is then taken as the first beat of a new codeword.                 |

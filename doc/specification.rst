@@ -706,12 +706,28 @@ The only data crossing carries APB accesses into ``clk`` by a four-phase
 request and acknowledge through ``ldpc_sync``. The address, write data and read
 data are held stable while they cross. A second synchronized level tells the
 ``pclk`` side that the core is out of reset. While it is low every access ends
-with PSLVERR, and an access pending when it falls ends with PSLVERR. After a
-core reset the level stays low until the core has seen the request low, so the
-core never takes a request twice. The ``pclk`` side raises no new request until
-the acknowledge is low, and it starts an access on ``apb_psel`` whether or not
-``apb_penable`` is already high, so an access that began while its logic was
-still in reset is served.
+with PSLVERR, and an access pending when it falls ends with PSLVERR. The
+``pclk`` side raises no new request until the acknowledge is low, and it starts
+an access on ``apb_psel`` whether or not ``apb_penable`` is already high, so an
+access that began while its logic was still in reset is served.
+
+After a core reset the level stays low for 64 ``clk`` cycles, and then rises
+once the core sees the request low. Both conditions are needed. A request still
+high may be one that the core carried out just before the reset, and must not
+be taken twice. A request that the ``pclk`` side raised while it still saw the
+level of before the reset is ended with PSLVERR as soon as the low arrives, so
+the core must not take it in the meantime. The low reaches the ``pclk`` side
+within three ``pclk`` periods of the reset's start (one to capture it, one for a
+metastable capture and one through the second stage), and the dropped request
+comes back within three ``clk`` cycles, 33 ns in all. A reset of at least four
+cycles followed by 64 closed cycles keeps the level low for 68 ns or more, which
+covers ``pclk`` down to about 46 MHz.
+
+LLR table writes are refused with PSLVERR while a codeword is being loaded. The
+core tries the write in a single cycle and refuses it if the decoder is loading
+in that cycle, so a load that pauses at the soft input never holds an APB
+access open, and every request is acknowledged within a few ``clk`` cycles of
+its arrival.
 
 ``ldpc_sync`` has no reset, so its output follows the far side as soon as the
 reset of its own domain ends. The held address, write flag and write data on
@@ -997,12 +1013,14 @@ Run                Covers                                                       
                    read-only, unmapped and unaligned addresses, LLR tables,
                    generator loading and GEN_ADDR wrap, generator writes refused
                    while GEN_VALID is set or a codeword is in the encoder, STATUS,
-                   counter clears, an LLR table write held by a load, CTRL and LLR
-                   writes during traffic
+                   counter clears, LLR table writes refused during a paused load,
+                   an APB reset during one with a CTRL write right after it, CTRL
+                   and LLR writes during traffic
 ``core_reset``     ``rst_n`` alone in mid-traffic with both outputs stalled, an       R5, R8
 (seeds 1 and 2)    access pending at the reset, accesses in reset and across its
                    end, a soft beat, an encoder beat and a read in the first cycle
-                   after it, every register default read back, both resets together
+                   after it, every register default read back, short resets
+                   stepped across a write, both resets together
 ``apb_reset``      ``presetn`` alone in mid-traffic, inside reads and writes at       R5
 (seeds 1 and 2)    several points of the access, a read and a write in the first
                    cycle after it
