@@ -85,11 +85,11 @@ those of the run records.
 | R7   | NORM moves from 6 to 8 between two   | serious  | Rate, table, NORM and        | ``apb`` with NORM, MAX_ITER and  |
 |      | iterations, so an edge that had 5    |          | MAX_ITER are captured with   | an LLR table written during      |
 |      | added has 7 subtracted, and the      |          | the first beat, LLR table    | traffic and generator writes     |
-|      | result depends on the synchronizer's |          | writes wait for the load to  | refused, ``failing`` with CTRL   |
-|      | phase. A generator write during the  |          | end, and generator writes    | written in flight, and the       |
-|      | multiply mixes old and new rows and  |          | are refused while GEN_VALID  | generator-write assertion of     |
-|      | meets the multiply's reads on a      |          | is set or a codeword is in   | ``enc_multiply``                 |
-|      | single-port macro.                   |          | the encoder.                 |                                  |
+|      | result depends on the synchronizer's |          | writes are refused during a  | refused, ``failing`` with CTRL   |
+|      | phase. A generator write during the  |          | load (section 4.2), and      | written in flight, and the       |
+|      | multiply mixes old and new rows and  |          | generator writes are refused | generator-write assertion of     |
+|      | meets the multiply's reads on a      |          | while GEN_VALID is set or a  | ``enc_multiply``                 |
+|      | single-port macro.                   |          | codeword is in the encoder.  |                                  |
 +------+--------------------------------------+----------+------------------------------+----------------------------------+
 | R8   | LLR tables behind a clock gate       | minor    | Every clock gate in front of | ``core_reset``, seeds 1 and 2,   |
 |      | enabled by the APB write strobe keep |          | a register with a reset has  | reads back every register        |
@@ -143,40 +143,105 @@ model counts 17 stall beats an iteration at M = 10, against 85 at 128 lanes and
 4. Second review of the plan
 ----------------------------
 
-The plan was reviewed a second time, again from the requirements and the plan
-alone, by working concrete cases through it. The findings that held are listed
-below with their fix and the test that covers each. Each test failed on the
-design before its fix and passes after it.
+The plan was read a second time against the requirements, by working concrete
+cases through it, after the design work had begun. Each case that held is
+described below with the test that shows it and the fix. Every test failed on
+the design as it stood and passes after the fix. The labels S1 to S6 are those
+of the run table in the specification, section 15.1.
 
-+------+--------------------------------------+----------+------------------------------+----------------------------------+
-| No.  | Failing case                         | Severity | Fix                          | Covered by                       |
-+======+======================================+==========+==============================+==================================+
-| S1   | GEN_VALID is cleared for a reload    | serious  | A clear GEN_VALID holds back | ``apb``, which clears GEN_VALID  |
-|      | after 10 of 64 data beats.           |          | only the first beat of a     | ten beats into a slow codeword,  |
-|      | ``enc_ready`` stays low, so the      |          | codeword. A started codeword | polls STATUS until the encoder   |
-|      | other 54 beats are never taken and   |          | takes its other beats and    | is idle, reloads and then        |
-|      | the codeword stays in the encoder,   |          | completes with the old       | encodes the codeword that        |
-|      | where it makes every generator write |          | words, and the reload is     | waited. Before the fix the       |
-|      | end with PSLVERR. Only setting       |          | taken once the encoder is    | encoder was still busy after 100 |
-|      | GEN_VALID again or a core reset ends |          | idle.                        | reads.                           |
-|      | the wait.                            |          |                              |                                  |
-+------+--------------------------------------+----------+------------------------------+----------------------------------+
-| S2   | With MAX_ITER = 1, or in iteration   | serious  | A verify pass always follows | ``rates`` with the test-set      |
-|      | 10 of 10, a layer reads a nonzero    |          | iteration MAX_ITER, and its  | cases flagged as corrected in    |
-|      | syndrome and its write-back corrects |          | result sets the success      | the last iteration, at MAX_ITER  |
-|      | the last wrong bit. A verify pass    |          | flag. The iteration count is | = 1 at every rate and at         |
-|      | followed only a clean iteration, so  |          | the number of iterations     | MAX_ITER = 10 at M = 10. Before  |
-|      | the valid codeword was reported as   |          | run, and every iteration has | the fix each ended with success  |
-|      | failed.                              |          | an ITER_CYCLES count.        | 0.                               |
-+------+--------------------------------------+----------+------------------------------+----------------------------------+
+4.1 S1: GEN_VALID cleared in the middle of a codeword (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@@CODE@@
-The plan was reviewed a second time in the same way, against the design as it
-then stood. Each case that held is described below with the test that shows it
-and the fix.
+Firmware clears GEN_VALID for a reload after the encoder has taken 10 of 64
+data beats. ``enc_ready`` was low while GEN_VALID was clear, so the other beats
+were never taken, the codeword stayed in the encoder, and every generator write
+ended with PSLVERR. Only setting GEN_VALID again or a core reset ended the wait.
 
-4.1 Parity block-columns of weight 3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The ``apb`` run clears GEN_VALID ten beats into a slow codeword, reads STATUS
+until the encoder is idle, reloads the generator and then expects the codeword
+that waited meanwhile. On the old design the encoder was still busy after 100
+reads. A clear GEN_VALID now holds back only the first beat of a codeword. A
+started codeword takes its other beats, completes with the old generator words,
+and the reload is accepted once the encoder is idle.
+
+4.2 S2: a codeword corrected in the last iteration (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In iteration MAX_ITER a layer reads a nonzero syndrome, and its write-back
+corrects the last wrong bit. A verify pass followed only a clean iteration, so
+decoding stopped with success 0 on a valid codeword. With MAX_ITER = 1 every
+word that arrived with an error failed. A model written from the old text
+agreed with the RTL, so the rule had to change in both.
+
+A verify pass now always follows iteration MAX_ITER, and its result sets the
+success flag. The iterations field gives the number of iterations run, and
+every iteration has an ITER_CYCLES count. The case generator adds words that
+are corrected in the last iteration, at MAX_ITER = 1 at every rate and at
+MAX_ITER = 10 at M = 10, and the ``rates`` run decodes them. On the old design
+each of them ended with success 0.
+
+4.3 S3: a short core reset during an APB access (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case was a core reset shorter than a ``pclk`` period while a request was
+high, with the core-ready level rising again before the ``pclk`` side sampled
+it. The design already held the level low while the request was high, so no
+access hung. The same reset showed another fault. A request raised at the
+``pclk`` edge just before the low arrived was taken by the core, which had
+reopened as soon as it saw the request low, and was carried out after the
+reset, while the access ended with PSLVERR.
+
+The ``core_reset`` run steps a reset of four to seven cycles across a CTRL
+write, one ``clk`` cycle at a time, at 48 positions. Each access must end, and
+one that ends with PSLVERR must leave CTRL at its default. On the old design 11
+positions failed, for example ``CTRL 0x00000c07 after a write refused across a
+core reset at cycle 10 of it``. The core now stays closed for 64 ``clk`` cycles
+after its reset before it looks for the request low, longer than the ``pclk``
+side needs to see the low and drop its request (specification, section 8.3).
+With the fix 38 of the 48 writes are refused and 10 are carried out, each as
+its outcome says. The wait assumes a ``pclk`` of at least about 46 MHz.
+
+4.4 S4: an LLR table write held open by a paused load (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An LLR table write during a decoder load waited in the core, with the
+acknowledge low, until the load ended, so a pause of the flash side held
+``apb_pready`` low. An APB reset in that time dropped the request, the next
+access raised a new one, and the acknowledge of the old write was then taken
+as the answer to the new access, which was never carried out.
+
+The ``apb`` run pauses a load and writes an LLR entry, then repeats this with an
+APB reset during the write and a CTRL write right after it. Every access in the
+testbench must end within 12 wait states. On the old design the LLR write was
+still open after 15 ``pclk`` cycles, and the CTRL write took 38 wait states and
+reported success while CTRL still read ``0x00000a06``. An LLR table write during
+a load is now refused with PSLVERR in one core cycle, as generator writes are
+while the encoder holds a codeword.
+
+4.5 S5: reset assertion passed the synchronizers at once (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages of ``ldpc_reset_sync`` had an asynchronous clear, so the
+synchronized reset fell as soon as ``rst_n`` or ``presetn`` did. Between clock
+edges it reached the D inputs of synchronous-reset flip-flops such as
+``soft_ready`` and ``cw_valid`` inside their setup window, and the enables of
+clock gates, while neighbouring logic kept running. Timing analysis cannot
+cover an edge that has no relation to the clock.
+
+The four-state reset simulation pulses each reset alone with both pin edges
+20 ps before a clock edge, and fails when a synchronized reset changes anywhere
+but at the second edge of its own clock that samples the pin. On the old
+synchronizer it reported ``core_rst_n went to 0 at 2156.48 ns, 0 clock edges
+after its pin, between clock edges``. The simulation shows where the edge
+passes without a clock, and the metastability that follows is beyond it. Both
+stages lost their asynchronous clear, so assertion and release each take two
+clock edges, and ``test_mode`` still bypasses them for scan. The logic enters
+reset at the third edge that finds the pin low, which the ``core_reset`` and
+``apb_reset`` runs check, and sign-off lists each reset pin as a synchronizer
+crossing.
+
+4.6 S6: parity block-columns of weight 3 (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements ask for column weight 4, but every parity block-column had
 weight 3. A pattern whose columns all have even weight is singular, and that
@@ -193,6 +258,6 @@ Every rate has M - 1 parity block-columns of weight 4 and one of weight 3, and
 iteration at M = 10 is 312 cycles against 380 at 128 lanes and 624 against 680
 at 64 lanes, measured by the ``workload`` run and equal to the model. The
 decoder RTL needed no change, because its widths already cover layers of 55
-edges and 28 message pairs. The new test cases showed a race in the
-testbench's ``failing`` run, which wrote the next case's CTRL before the last
-codeword of a case had started. That run now waits for the first beat.
+edges and 28 message pairs. The new cases showed a race in the testbench's
+``failing`` run, which wrote the next case's CTRL before the last codeword of a
+case had started. That run now waits for the first beat.
