@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// reset_x_tb.sv : no unknown control output after reset
+// reset_x_tb.sv : reset synchronizers and known controls after reset
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -17,6 +17,9 @@ module reset_x_tb;
   localparam int      SETTLE_CLK   = 8;
   localparam int      SETTLE_PCLK  = 4;
   localparam int      CHECK_CLK    = 2000;
+  localparam int      PULSE_CLK    = 4;
+  localparam int      PULSE_PCLK   = 4;
+  localparam int      SYNC_EDGES   = 2;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -84,12 +87,67 @@ module reset_x_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Synchronized resets
+  // --------------------------------------------------------------------------
+
+  // A synchronized reset may change only at a rising edge of its own clock,
+  // the second one to sample the new level of its pin. An RTL simulation can
+  // show where a reset edge passes the synchronizer without a clock. It cannot
+  // show the metastable flip-flops or runt gated clocks that such an edge
+  // causes in silicon.
+  realtime clk_rise          = -1.0;
+  realtime pclk_rise         = -1.0;
+  int      core_pin_edges    = 0;
+  int      apb_pin_edges     = 0;
+  int      core_sync_changes = 0;
+  int      apb_sync_changes  = 0;
+  int      sync_failures     = 0;
+
+  always @(rst_n) core_pin_edges = 0;
+  always @(presetn) apb_pin_edges = 0;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+    core_pin_edges++;
+  end
+
+  always @(posedge pclk) begin
+    pclk_rise = $realtime;
+    apb_pin_edges++;
+  end
+
+  task automatic check_sync(input string name, input logic value, input logic pin, input realtime rise,
+                            input int pin_edges);
+    if ($realtime != rise || value !== pin || pin_edges != SYNC_EDGES) begin
+      sync_failures++;
+      $display("RESET X CHECK FAIL: %s went to %b at %t, %0d clock edges after its pin, %s", name, value,
+               $realtime, $realtime == rise ? pin_edges : 0,
+               $realtime == rise ? "on a clock edge" : "between clock edges");
+    end
+  endtask
+
+  // The pins are unknown until the bench first drives them
+  always @(dut.core_rst_n) begin
+    if (!$isunknown(rst_n)) begin
+      core_sync_changes++;
+      check_sync("core_rst_n", dut.core_rst_n, rst_n, clk_rise, core_pin_edges);
+    end
+  end
+
+  always @(dut.apb_rst_n) begin
+    if (!$isunknown(presetn)) begin
+      apb_sync_changes++;
+      check_sync("apb_rst_n", dut.apb_rst_n, presetn, pclk_rise, apb_pin_edges);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Reset sequence
   // --------------------------------------------------------------------------
 
   // Every input stays unknown for the first cycles, as the registers do. The
-  // design's own assertions are off until the resets are low, because an
-  // unknown reset cannot disable them.
+  // design's own assertions are off until the synchronized resets are low,
+  // because an unknown reset cannot disable them.
   bit core_checked;
   bit apb_checked;
   int failures;
@@ -132,6 +190,7 @@ module reset_x_tb;
     apb_penable = 1'b0;
     apb_pwrite  = 1'b0;
     apb_pwdata  = '0;
+    repeat (SYNC_EDGES) @(posedge pclk);
     #0.1;
     $asserton(0, dut);
 
@@ -154,12 +213,36 @@ module reset_x_tb;
     join
 
     repeat (CHECK_CLK) @(posedge clk);
-    if (failures == 0) begin
-      $display("RESET X CHECK PASS: control outputs known at every edge of %0d clk cycles after reset",
-               CHECK_CLK);
+
+    // Each reset pulsed alone with its edges close before a clock edge
+    @(posedge clk);
+    #(2.0 * CLK_HALF - 0.02);
+    rst_n = 1'b0;
+    repeat (PULSE_CLK) @(posedge clk);
+    #(2.0 * CLK_HALF - 0.02);
+    rst_n = 1'b1;
+    $display("%t released rst_n after a %0d-cycle pulse", $realtime, PULSE_CLK);
+    repeat (SETTLE_CLK) @(posedge clk);
+
+    @(posedge pclk);
+    #(2.0 * PCLK_HALF - 0.2);
+    presetn = 1'b0;
+    repeat (PULSE_PCLK) @(posedge pclk);
+    #(2.0 * PCLK_HALF - 0.2);
+    presetn = 1'b1;
+    $display("%t released presetn after a %0d-cycle pulse", $realtime, PULSE_PCLK);
+    repeat (SETTLE_PCLK) @(posedge pclk);
+
+    if (failures == 0 && sync_failures == 0 && core_sync_changes == 4 && apb_sync_changes == 4) begin
+      $display("RESET X CHECK PASS: control outputs known at every edge of %0d clk cycles after reset, %s",
+               CHECK_CLK, "synchronized resets moved only on the second clock edge after their pins");
       $finish;
     end
-    $display("RESET X CHECK FAIL: %0d unknown control output samples", failures);
+    if (core_sync_changes != 4 || apb_sync_changes != 4)
+      $display("RESET X CHECK FAIL: %0d core and %0d APB synchronized reset changes, 4 of each expected",
+               core_sync_changes, apb_sync_changes);
+    $display("RESET X CHECK FAIL: %0d unknown control output samples, %0d reset changes off their clock edge",
+             failures, sync_failures);
     $fatal(1, "reset X check failed");
   end
 
