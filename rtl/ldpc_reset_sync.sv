@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ldpc_reset_sync.sv : reset synchronizer, asynchronous assert
+// ldpc_reset_sync.sv : reset synchronizer, both edges on the clock
 // ----------------------------------------------------------------------------
 
 module ldpc_reset_sync (
@@ -9,17 +9,16 @@ module ldpc_reset_sync (
   output logic rst_n_sync
 );
 
+  // Neither stage has an asynchronous clear. An assertion that passed the
+  // stages at once would reach synchronous-reset flip-flops and clock-gate
+  // enables at any time in the cycle, so it takes two clk edges, as the
+  // release does.
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_async) begin
-    if (!rst_n_async) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_async;
+    stage2 <= stage1;
   end
 
   // Scan takes the reset straight from the pin. The bypass is built from

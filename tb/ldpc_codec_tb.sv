@@ -310,10 +310,11 @@ module ldpc_codec_tb;
     apb_release_edges <= presetn ? apb_release_edges + 1 : 0;
   end
 
-  // Ready and valid stay low from the first edge in reset until the two-stage
-  // synchronizer has released the logic.
+  // The synchronizer takes both reset edges on the clock, so the logic enters
+  // reset at the third edge that sees the pin low and leaves it at the third
+  // edge that sees it high. Ready and valid are low in between.
   always @(negedge clk) begin
-    if (powered && ((!rst_n && core_reset_edges >= 1) || (rst_n && core_release_edges < 3))) begin
+    if (powered && ((!rst_n && core_reset_edges >= 3) || (rst_n && core_release_edges < 3))) begin
       if (soft_ready !== 1'b0) fail("soft_ready not low in core reset");
       if (enc_ready !== 1'b0) fail("enc_ready not low in core reset");
       if (dec_valid !== 1'b0) fail("dec_valid not low in core reset");
@@ -322,7 +323,7 @@ module ldpc_codec_tb;
   end
 
   always @(negedge pclk) begin
-    if (powered && ((!presetn && apb_reset_edges >= 1) || (presetn && apb_release_edges < 3))) begin
+    if (powered && ((!presetn && apb_reset_edges >= 3) || (presetn && apb_release_edges < 3))) begin
       if (apb_pready !== 1'b0) fail("apb_pready not low in APB reset");
       if (apb_pslverr !== 1'b0) fail("apb_pslverr not low in APB reset");
     end
@@ -928,8 +929,8 @@ module ldpc_codec_tb;
   endfunction
 
   task automatic power_up();
-    // Both resets start high and fall at once, so that the asynchronous
-    // reset of the synchronizers sees an edge from any power-up state.
+    // Both resets start high and fall at once, so that a monitor waiting on
+    // the falling edge sees one from any power-up state.
     rst_n       = 1'b1;
     presetn     = 1'b1;
     #0.1;
