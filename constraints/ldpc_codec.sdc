@@ -148,8 +148,10 @@ if {$mode eq "layout"} {
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
 
-# The resets are asserted asynchronously and released through two-stage
-# synchronizers, so only their arrival within one core period is bounded.
+# In func each reset pin reaches only the D input of its synchronizer's first
+# stage, which takes both edges on its own clock, so only the arrival within
+# one core period is bounded. In shift the test bypass carries the pin to the
+# logic under the same bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -46,21 +46,22 @@ model = ["models/fakeram_256x128.sv"]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Each reset is asserted asynchronously and released through the two stages
-# of its own synchronizer. Shift mode bypasses them by test_mode.
+# Each reset pin is sampled at the D input of the first of two stages without
+# asynchronous clear, so both its edges reach the logic on the clock. Shift mode
+# bypasses the stages by test_mode.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_n"]
-to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+to     = ["u_core_reset.stage1"]
 modes  = ["func"]
-reason = "core reset, released through ldpc_reset_sync in the clk domain"
+reason = "core reset, asserted and released through the two stages of ldpc_reset_sync on clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["presetn"]
-to     = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+to     = ["u_apb_reset.stage1"]
 modes  = ["func"]
-reason = "APB reset, released through ldpc_reset_sync in the pclk domain"
+reason = "APB reset, asserted and released through the two stages of ldpc_reset_sync on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
