@@ -138,3 +138,40 @@ on the construction script and were not checked in the review. The reference
 model counts 22 stall beats an iteration at M = 10, against 94 at 128 lanes and
 54 at 64 lanes, and the ``workload`` run measures 308 and 616 cycles
 (run 008).
+
+----------------------------
+4. Second review of the plan
+----------------------------
+
+The plan was read again against the requirements after the design work had
+begun. Each case below was shown by a test on the design as it stood, and
+then fixed.
+
+4.1 Reset assertion passed the synchronizers at once (serious)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is reset alone while the flash and host logic run on ``clk``, and
+``rst_n`` falls just before a ``clk`` edge. The stages of ``ldpc_reset_sync``
+had an asynchronous clear, so the synchronized reset fell at once and reached
+the D inputs of synchronous-reset flip-flops such as ``soft_ready`` and
+``cw_valid`` inside their setup window, and the enables of clock gates. A
+ready or valid register could go metastable while its neighbours sampled it,
+and a gated clock could be cut short. Timing analysis cannot cover an edge
+that has no relation to ``clk``. ``presetn`` had the same path into the APB
+slave.
+
+The four-state reset simulation pulses each reset alone with both pin edges
+20 ps before a clock edge, and fails when a synchronized reset changes
+anywhere but at the second edge of its own clock that samples the pin. On the
+old synchronizer it reported ``core_rst_n went to 0 at 2156.48 ns, 0 clock
+edges after its pin, between clock edges``, and the same for ``apb_rst_n``.
+The simulation shows where the edge passes without a clock. The metastability
+and the short clock pulse that follow from it are beyond an RTL simulation.
+
+Both stages lost their asynchronous clear, so assertion and release each take
+two clock edges, and ``test_mode`` still bypasses the stages for scan. The
+logic enters reset at the third edge that finds the pin low, and ready and
+valid are low from that edge, which the ``core_reset`` and ``apb_reset`` runs
+check. The minimum reset of four cycles of its own clock stays, and now also
+sets the stages from power-up. Sign-off lists each reset pin as a synchronizer
+crossing.

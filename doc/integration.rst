@@ -43,10 +43,12 @@ phases of ``clk`` and ``pclk``.
 3. Resets
 ---------
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
-asserted asynchronously and released through a synchronizer in its own domain,
-and each must be held low for at least four cycles of its own clock with that
-clock running. The two can be released in either order, and each copy can be
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+can be driven at any time, because a two-stage synchronizer in its own domain
+takes both its edges on the clock. The logic behind it therefore enters and
+leaves reset two or three cycles of that clock after the pin moves. Each must
+be held low for at least four cycles of its own clock with that clock
+running. The two can be released in either order, and each copy can be
 reset on its own.
 
 The boot sequence is as follows:

@@ -458,19 +458,28 @@ the testbench must accept both.
 ~~~~~~~~~~~~~~
 
 ``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
-running. From the first rising edge of ``clk`` at which it is low,
-``soft_ready``, ``enc_ready``, ``dec_valid`` and ``cw_valid`` are 0. An input
-beat transferred at that edge is discarded with its codeword, and an output
-beat transferred at that edge counts as sent. Every codeword of which any beat
-was accepted before the reset is aborted. No further beat of it is sent, and no
+running. Both of its edges reach the core through a two-stage synchronizer on
+``clk``. The core enters reset at the third rising edge of ``clk`` at which
+``rst_n`` is low, or at the fourth where ``rst_n`` falls inside the setup and
+hold window of the first. Until then the core runs on and the streams transfer
+beats as usual. From the edge at which the core enters reset, ``soft_ready``,
+``enc_ready``, ``dec_valid`` and ``cw_valid`` are 0. An input beat transferred
+at that edge is discarded with its codeword, and an output beat transferred at
+that edge counts as sent. Every codeword of which any beat was accepted before
+the core entered reset is aborted. No further beat of it is sent, and no
 status or counter reports it.
+
+The core leaves reset at the third rising edge of ``clk`` at which ``rst_n`` is
+high, or at the fourth, and ready and valid can rise only after that edge. A
+codeword started between the fall of ``rst_n`` and the edge at which the core
+enters reset can have its first beats taken and is then aborted.
 
 The reset returns every register to its reset value and clears GEN_VALID, so
 ``enc_ready`` stays low after the reset until GEN_VALID is set. The generator
 memory keeps its words, but a generator write whose access was cut by the reset
 may be lost, so firmware reloads the memory before it sets GEN_VALID. A beat
-offered while ``rst_n`` is low is held and becomes the first beat of a new
-codeword after the reset.
+first offered after the core has entered reset is held and becomes the first
+beat of a new codeword after the reset.
 
 While the core is in reset, every APB access ends with ``apb_pslverr``. An
 access pending when the synchronized core-ready level falls also ends with
@@ -481,18 +490,23 @@ register defaults hold afterwards in either case.
 ~~~~~~~~~~~~~
 
 ``presetn`` must be held low for at least four ``pclk`` cycles with ``pclk``
-running. From the first rising edge of ``pclk`` at which it is low,
-``apb_pready`` and ``apb_pslverr`` are 0. The access in progress is
-abandoned. Its write takes effect exactly once if the core had
-taken its request, and otherwise not at all, and a read has no effect. The core
-keeps running with its registers, and no stream notices the reset.
+running. Both of its edges reach the APB slave through a two-stage
+synchronizer on ``pclk``, so the slave enters reset at the third rising edge of
+``pclk`` at which ``presetn`` is low, or at the fourth, and leaves it at the
+third or fourth edge at which ``presetn`` is high. From the edge at which it
+enters reset, ``apb_pready`` and ``apb_pslverr`` are 0. The access in progress
+is abandoned. The slave can still end it with ``apb_pready`` before that edge,
+and the master, being in reset, ignores that. Its write takes effect exactly
+once if the core had taken its request, and otherwise not at all, and a read
+has no effect. The core keeps running with its registers, and no stream
+notices the reset.
 
 9.3 Outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The control outputs ``soft_ready``, ``enc_ready``, ``dec_valid``, ``cw_valid``,
-``apb_pready`` and ``apb_pslverr`` are known from the first rising edge of
-their clock in reset, and a four-state simulation checks it. ``cw_last`` and
+``apb_pready`` and ``apb_pslverr`` are known from the edge at which their
+logic enters reset, and a four-state simulation checks it. ``cw_last`` and
 ``cw_error`` are 0 and ``apb_prdata`` is 0 from that edge as well. The data and
 sideband outputs ``dec_data``, ``dec_last``, ``dec_status`` and ``cw_data``
 come from registers without a reset and can be unknown until they first carry

@@ -673,13 +673,28 @@ inverters, with the SRAM clock pins on the register tree. Its targets at SS are
 ~~~~~~~~~~
 
 Each reset belongs to one domain. ``rst_n`` resets the ``clk`` domain and
-``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
-through a two-stage ``ldpc_reset_sync`` in its own domain. The logic behind it
-resets synchronously, because no scan flip-flop of the library has an
-asynchronous reset, so a reset must be held for at least four cycles of its
-own clock with that clock running. Datapath registers have no reset. A clock
-gate in front of a register with a reset has the reset in its enable, so a
-reset reaches registers behind a closed gate.
+``presetn`` the ``pclk`` domain. Each pin is sampled by a two-stage
+``ldpc_reset_sync`` on the clock of its own domain, and both its assertion and
+its release pass through the two stages. The logic behind it resets
+synchronously, because no scan flip-flop of the library has an asynchronous
+reset. Datapath registers have no reset. A clock gate in front of a register
+with a reset has the reset in its enable, so a reset reaches registers behind
+a closed gate.
+
+Neither stage has an asynchronous clear. A reset that fell through the stages
+at once would reach the D inputs of synchronous-reset flip-flops and the
+enables of clock gates at any time in the cycle, where it could leave a ready
+or valid register metastable while the neighbours on the same ``clk`` run on,
+or cut a gated clock pulse short. Taken on the clock, the synchronized reset is
+an ordinary timed path from the second stage.
+
+The logic enters reset at the third rising edge of its clock that finds the
+pin low and leaves it at the third that finds the pin high. A pin edge inside
+the setup and hold window of a clock edge can move either by one cycle. Until
+the logic enters reset it runs on. A reset must be held low for at least four
+cycles of its own clock with that clock running, so that the logic takes the
+reset at three edges or more whatever the phase of the pin, and the stages
+are set from any power-up state.
 
 What each reset does alone is given below.
 
@@ -740,7 +755,7 @@ every flip-flop. Both modes are timed at sign-off.
 -------------------
 
 Every flip-flop is a scan flip-flop except the two stages of each reset
-synchronizer, whose release ``test_mode`` bypasses. The flow inserts 16 chains.
+synchronizer, which ``test_mode`` bypasses. The flow inserts 16 chains.
 Chains 0 to 14 hold the ``clk`` domain in balanced lengths and chain 15 holds
 the ``pclk`` domain. No chain ends on the first stage of a synchronizer. The
 RTL ties ``scan_out`` to 0, and the chain lengths come from the scan insertion
@@ -948,8 +963,8 @@ other ports, func     clk    1,000        500 ps  470
 every port, shift     both   10,000       3 ns    6,970
 ====================  =====  ===========  ======  ==================
 
-The resets are asynchronous and released through synchronizers, so only their
-arrival from the pins is bounded, to one ``clk`` period.
+The reset pins are sampled by the first stage of their synchronizers, so only
+their arrival there is bounded, to one ``clk`` period.
 
 A same-cycle path from ``enc_valid`` (north, 500 ps) to ``cw_valid`` (south,
 400 ps) would leave 70 ps for 259 um of wire and logic, which is why no
@@ -1086,3 +1101,7 @@ the scan shift simulation through every chain, the four-state reset
 simulation, utilization, skew and insertion delay, the SLVT share, the M7
 reservation, the estimated-to-extracted slack correlation (within 5% of the
 period on 95% of the 1,000 worst endpoints) and the per-stage margin table.
+The four-state reset simulation also pulses each reset alone for four cycles,
+with both pin edges 20 ps before a clock edge, and fails if a synchronized
+reset changes anywhere but at the second edge of its own clock that samples
+the new level of its pin.
