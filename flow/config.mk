@@ -36,6 +36,9 @@ export ADDITIONAL_LIBS        = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/die_area.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/post_floorplan.tcl
+
+# the reset synchronizers' stages stay plain flops, outside every chain
+export SCAN_KEEP_PLAIN        = u_*_reset.stage*
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO       = 2 2
 export MACRO_ROWS_HALO_X      = 2

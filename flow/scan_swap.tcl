@@ -12,7 +12,7 @@ set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::non_scan_flops} {
+    if {$master in $::non_scan_flops || [string match $::env(SCAN_KEEP_PLAIN) [$inst getName]]} {
         incr kept
         continue
     }
