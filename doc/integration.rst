@@ -85,10 +85,10 @@ acknowledge through the ``pclk`` synchronizer       2 to 3 ``pclk`` cycles
 
 An access therefore takes about five to six ``pclk`` cycles, and a following
 access waits a further two to three cycles while the handshake returns to zero.
-No run records this figure. An LLR table write during a decoder load also
-waits until the load ends. At rate code 2 a load is 74 beats, which take
-at least 74 ``clk`` cycles (148 at 64 lanes) and longer when the channel stalls, so APB
-interconnect time-outs must allow for it.
+No run records this figure, but the testbench fails any access that takes more
+than 12 wait states. An LLR table write during a decoder load ends with PSLVERR
+and must be repeated once the decoder is idle, and every access in the first 100
+``clk`` cycles after a core reset can end with PSLVERR.
 
 ----------------------------
 5. Generator loading at boot

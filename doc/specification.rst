@@ -1057,8 +1057,8 @@ and the runs are listed below.
 =================  =================================================================  ===========
 Run                Covers                                                             Findings
 =================  =================================================================  ===========
-``workload``       16 codewords at M = 10 back to back with 22 encodes alongside,     R3, R10
-                   ITER_CYCLES and encode time against their bounds, the traffic
+``workload``       16 codewords at M = 10 back to back with 22 encodes alongside,     R3, R10,
+                   ITER_CYCLES and encode time against their bounds, the traffic      S6
                    window for the power activity
 ``rates``          every decoder case of the test set at all three rates (verify      R1, R2, R4,
                    pass clean and dirty, min1 beyond position 31, other NORM and      S2
@@ -1066,28 +1066,27 @@ Run                Covers                                                       
                    of 1 and 10, failing) and every encoder case, DEC_COUNT
 ``backpressure``   random gaps on both inputs, random ready on both outputs, wrong    R10
 (seeds 1 and 2)    framing at random, ITER_CYCLES and the counters afterwards
-``apb``            register defaults, reads and writes, refused CTRL values,          R7
-                   read-only, unmapped and unaligned addresses, LLR tables,
-                   generator loading and GEN_ADDR wrap, generator writes refused      S1
+``apb``            register defaults, reads and writes, refused CTRL values,          R7, S1,
+                   read-only, unmapped and unaligned addresses, LLR tables,           S4
+                   generator loading and GEN_ADDR wrap, generator writes refused
                    while GEN_VALID is set or a codeword is in the encoder, a
                    reload with GEN_VALID cleared in the middle of a codeword,
                    STATUS, counter clears, LLR table writes refused during a
                    paused load, an APB reset during one with a CTRL write right
-                   after it, CTRL
-                   and LLR writes during traffic
-``core_reset``     ``rst_n`` alone in mid-traffic with both outputs stalled, an       R5, R8
-(seeds 1 and 2)    access pending at the reset, accesses in reset and across its
+                   after it, CTRL and LLR writes during traffic
+``core_reset``     ``rst_n`` alone in mid-traffic with both outputs stalled, an       R5, R8,
+(seeds 1 and 2)    access pending at the reset, accesses in reset and across its      S3, S5
                    end, a soft beat, an encoder beat and a read in the first cycle
                    after it, every register default read back, short resets
                    stepped across a write, both resets together
-``apb_reset``      ``presetn`` alone in mid-traffic, inside reads and writes at       R5
+``apb_reset``      ``presetn`` alone in mid-traffic, inside reads and writes at       R5, S5
 (seeds 1 and 2)    several points of the access, a read and a write in the first
                    cycle after it
 ``framing``        early, missing and single-beat ``soft_last`` and ``enc_last``,     R6
                    rate code 3, each followed by a good codeword, error beats under
                    back-pressure, the error counters
-``failing``        codewords that end at MAX_ITER between good ones, and CTRL         R1, R7
-                   written while each is in flight
+``failing``        codewords that end at MAX_ITER between good ones, and CTRL         R1, R7,
+                   written while each is in flight                                    S6
 =================  =================================================================  ===========
 
 Assertions in the RTL are checked in every run. They are listed below.
