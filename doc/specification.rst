@@ -843,10 +843,18 @@ Total                                14     24,107
 ==================  ===============  =====  ===========
 
 The plan assumed about 10,000 um2 of cells, which gives (10,000 + 24,107) / 0.52,
-about 65,600 um2, for example 259 um x 253 um. The current RTL at 128 lanes
-places 16,031 um2 of cells in a core of 75,625 um2, 275 um on a side
-(run 007), inside the allowed aspect of 1 to 1.3. The final outline is added
-here at RTL freeze.
+about 65,600 um2, for example 259 um x 253 um. The RTL is frozen at commit
+``b2266b4``. At 128 lanes it synthesizes to 13,928 um2 of cells and 1,436 um2
+of scan, so the 52% rule gives the outline below (run 016), inside the allowed
+aspect of 1 to 1.3. A later change of the RTL needs a reason from a report, a
+review or a failing test.
+
+==============  ===================
+Outline         Size (um)
+==============  ===================
+Die             279.936 x 279.840
+Core            275.6 x 275.5
+==============  ===================
 
 11.2 Regions
 ~~~~~~~~~~~~

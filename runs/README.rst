@@ -32,6 +32,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 013  reservation, RC fit, tables   route        +48.8      0          +10.1     12        3      -
 014  full sign-off of run 012      sign-off     pass       0          +1.0      -         -      -
 015  clean checkout, CI target     placement    +54.3      0          -8.0      -         -      16,035
+016  frozen RTL, grid change      global rt.   +39.1      0          +10.3     4         0      17,663
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
