@@ -204,7 +204,7 @@ pictures: $(LAYOUT_DONE)/finish
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(RESULTS)/6_final.png \
 	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_final.log 2>&1
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
-	  STAGE_DEF=5_1_grt.def IMAGE=$(RESULTS)/5_1_grt_congestion.png CONGESTION_REPORT=$(RESULTS)/5_1_grt_congestion.rpt \
+	  STAGE_DEF=5_1_grt.def IMAGE=$(RESULTS)/5_1_grt_congestion.png CONGESTION_REPORT=$(REPORTS)/congestion_post_repair_timing.rpt \
 	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion.log 2>&1
 	@ls -l $(LAYOUT_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
 
