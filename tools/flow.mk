@@ -196,6 +196,7 @@ picture: $(LAYOUT_DONE)/place
 
 # the routed layout, its small copy for the README, and the congestion map
 LAYOUT_IMAGE  := $(PROJECT)/doc/images/ldpc_codec_layout.png
+CONGESTION_IMAGE := $(PROJECT)/doc/images/ldpc_codec_congestion.png
 
 pictures: $(LAYOUT_DONE)/finish
 	mkdir -p $(dir $(LAYOUT_IMAGE))
@@ -206,7 +207,10 @@ pictures: $(LAYOUT_DONE)/finish
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
 	  STAGE_DEF=5_1_grt.def IMAGE=$(RESULTS)/5_1_grt_congestion.png CONGESTION_REPORT=$(REPORTS)/congestion_post_repair_timing.rpt \
 	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion.log 2>&1
-	@ls -l $(LAYOUT_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
+	  STAGE_DEF=5_1_grt.def IMAGE=$(CONGESTION_IMAGE) IMAGE_WIDTH=420 CONGESTION_REPORT=$(REPORTS)/congestion_post_repair_timing.rpt \
+	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion_small.log 2>&1
+	@ls -l $(LAYOUT_IMAGE) $(CONGESTION_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
 
 check-floorplan: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def CHECK_FLOORPLAN_DEF=2_floorplan.def \
