@@ -30,4 +30,5 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 1000 $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
+save_image -area $area -width $width $::env(IMAGE)
