@@ -1130,8 +1130,8 @@ in use (380 or 680 cycles) and to 900 cycles.
 ~~~~~~~~~~~~
 
 The bench check of sign-off passes all eleven runs at 128 lanes, and also at
-64 lanes, in about 25 s of simulation. The figures measured so far are listed
-below with the run that made each.
+64 lanes, in about 25 s of simulation. The figures of the frozen RTL are
+listed below with the run that made each.
 
 ====================================  =========================================  ======================
 Figure                                Value                                      Run
@@ -1140,18 +1140,18 @@ Longest iteration at M = 10           312 cycles at 128 lanes, 624 at 64 lanes  
 Encode cycles at M = 10               869 at either lane count                   ``workload``
 Stall beats per rate and rule         section 6.5                                reference model
 Girth of each rate                    6 at every rate                            construction script
-Synthesized cells                     101,936 at 128 lanes, 94,688 at 64 lanes   run 002 (first)
-Synthesized cells, current RTL        97,612 at 128 lanes, 92,947 at 64 lanes    run 008
-Placed cells                          107,968 at 128 lanes, 104,680 at 64 lanes  runs 007 and 008
-Core area at 128 lanes                75,625 um2                                 run 007
-Setup slack after placement at SS     -12.5 ps at 128 lanes, +54.8 ps at 64      runs 007 and 008
-Global-route overflow, no clock tree  753 tracks, mostly M6 west of column B     run 007
+Synthesized cells at 128 lanes        99,034, of which 19,702 registers          run 017
+Placed cells at 128 lanes             108,078                                    run 017
+Instances after routing               125,685, 5.1% of them SLVT                 run 017
+Scan chains                           15 of 1,307 or 1,308 flops on clk, 85 on   run 017
+                                      pclk
+Global-route overflow                 4 tracks                                   run 017
+Skew and insertion delay at SS        59.7 ps and 333.7 ps                       run 017
 ====================================  =========================================  ======================
 
-The remaining figures come from runs that have not been made yet: chain
-lengths (scan insertion), skew and insertion delay (clock tree), static IR drop
-(sign-off), and estimated against extracted slack (final run). The placed cell
-count misses its target of about 50,000 (section 3).
+The placed cell count misses its target of about 50,000 (section 3), and the
+skew its target of 40 ps (section 8.1). The sign-off figures of the routed
+block are recorded with run 017.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~
