@@ -55,8 +55,10 @@ ci: generated bench reset-check place equivalence early check-floorplan check-pl
 
 # The whole layout is rebuilt to GDS, the project's own checks run on it, and
 # the sign-off command judges it last. Every step runs whatever an earlier one
-# gave, and the target fails if any of them failed.
+# gave, and the target fails if any of them failed. SIGNOFF_ARGS=--record
+# writes the main figures into runs/signoff.csv, to be committed.
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-slack
 SIGNOFF_LOGS   := $(BUILD)/signoff/logs
 
@@ -71,7 +73,7 @@ signoff:
 	done; \
 	if $(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final > $(SIGNOFF_LOGS)/scan-check.log 2>&1; \
 	then echo "scan-check: pass"; else echo "scan-check: FAIL (log $(SIGNOFF_LOGS)/scan-check.log)"; status=1; fi; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 \
 	  || status=1; \
 	tail -60 $(SIGNOFF_LOGS)/signoff.log; \
 	git log -1 --format='commit %H' > $(SIGNOFF_LOGS)/commit.txt; cat $(SIGNOFF_LOGS)/commit.txt; \

@@ -1174,3 +1174,10 @@ The four-state reset simulation also pulses each reset alone for four cycles,
 with both pin edges 20 ps before a clock edge, and fails if a synchronized
 reset changes anywhere but at the second edge of its own clock that samples
 the new level of its pin.
+
+The mutant check of sign-off catches 28 of its 30 mutants and all 20 control
+mutants (run 017). The two that survive cannot be seen at the ports, so no
+test was added for them. One changes the layer count that the encoder's
+multiply derives for rate code 3, which is rejected before any multiply. The
+other changes the value that the iteration beat counter holds once it has
+saturated at 65,535 beats, which no pass reaches.
