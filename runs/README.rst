@@ -34,11 +34,12 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 015  clean checkout, CI target     placement    +54.3      0          -8.0      -         -      16,035
 016  frozen RTL, grid change      global rt.   +39.1      0          +10.3     4         0      17,663
 017  make signoff, clean clone    sign-off     +56.9      0          +8.7      4         0      17,663
+018  make signoff, recorded       sign-off     +56.9      0          +8.7      4         0      17,663
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
 against derated capacity. Runs 002 to 007 are at 128 lanes unless the subject
 says otherwise. Run 012's slacks are sign-off's, extracted, setup at the slow
 corner and hold at the fast one; runs 010, 011 and 013 give the flow's own
-estimate at their stage. Run 017's slacks are sign-off's, and its layout is
-that of run 016, rebuilt from a clean checkout.
+estimate at their stage. Runs 017 and 018 give sign-off's slacks, on the
+layout of run 016 rebuilt from a clean checkout.
