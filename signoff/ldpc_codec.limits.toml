@@ -114,3 +114,13 @@ max    = 380
 [[goal]]
 figure = "bench_encode_cycles"
 max    = 900
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the frozen RTL at 52% starting utilization, 279.936 x 279.840 um
+[[goal]]
+figure = "die_area_um2"
+min    = 78250
+max    = 78400
