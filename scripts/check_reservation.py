@@ -90,7 +90,7 @@ for net in block.getNets():
         judge("supply", net.getName(), special_shapes(net))
     wire = net.getWire()
     if wire is not None:
-        judge("signal", net.getName(), wire_shapes(wire))
+        judge("signal", net.getName(), wire_shapes(wire, block.patches))
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         judge("pin", bterm.getName(),

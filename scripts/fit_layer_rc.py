@@ -47,7 +47,7 @@ for net in block.getNets():
         continue
     lengths = dict.fromkeys(layers, 0.0)
     vias = 0.0
-    for item in wire_items(wire):
+    for item in wire_items(wire, block.patches):
         if item[0] == "segment" and item[1] in lengths:
             lengths[item[1]] += item[3] / dbu
         elif item[0] == "via":

@@ -2,6 +2,8 @@
 # layout_shapes.py : routed shapes of a DEF, by layer
 # ------------------------------------------------------------------------------
 
+import re
+
 import odb
 from openroad import Design, Tech
 
@@ -22,7 +24,26 @@ def read_layout(platform, def_file):
         raise SystemExit(f"FAIL cannot read {def_file}")
     # the database lives only as long as its Tech object
     design.tech = tech
+    block.patches = read_patches(def_file)
     return design, block
+
+
+# The wire decoder gives a patch's point but not its offsets, so they are read
+# from the DEF text, keyed by layer and point.
+PATCH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+)?(?:\s+STYLE\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_patches(def_file):
+    patches = {}
+    with open(def_file) as text:
+        for line in text:
+            if "RECT" not in line:
+                continue
+            for layer, x, y, x0, y0, x1, y1 in PATCH.findall(line):
+                x, y = int(x), int(y)
+                patches.setdefault((layer, x, y), []).append((x + int(x0), y + int(y0), x + int(x1), y + int(y1)))
+    return patches
 
 
 def via_boxes(via, x, y):
@@ -39,7 +60,7 @@ def other_layer(via, layer):
     return top if bottom.getName() == layer.getName() else bottom
 
 
-def wire_items(wire):
+def wire_items(wire, patches):
     """("segment", layer, box, length), ("via", via, boxes) and ("patch", layer, box) of a signal wire"""
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -76,15 +97,16 @@ def wire_items(wire):
             if layer is not None:
                 layer = other_layer(via, layer)
         elif opcode == decoder.RECT and point is not None and layer is not None:
-            # The patch's own offsets are out of reach from Python, so it is
-            # taken as a square of twice the layer width around its point.
-            size = layer.getWidth()
-            yield "patch", layer.getName(), (point[0] - size, point[1] - size, point[0] + size, point[1] + size), 0
+            boxes = patches.get((layer.getName(), *point))
+            if not boxes:
+                raise SystemExit(f"FAIL no patch of {layer.getName()} at {point} in the DEF text")
+            for box in boxes:
+                yield "patch", layer.getName(), box, 0
 
 
-def wire_shapes(wire):
+def wire_shapes(wire, patches):
     """(layer, x0, y0, x1, y1) of each segment, via and patch of a signal wire"""
-    for item in wire_items(wire):
+    for item in wire_items(wire, patches):
         if item[0] == "via":
             yield from item[2]
         else:
