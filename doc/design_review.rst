@@ -199,7 +199,7 @@ core reset at cycle 10 of it``. The core now stays closed for 64 ``clk`` cycles
 after its reset before it looks for the request low, longer than the ``pclk``
 side needs to see the low and drop its request (specification, section 8.3).
 With the fix 38 of the 48 writes are refused and 10 are carried out, each as
-its outcome says. The wait assumes a ``pclk`` of at least about 46 MHz.
+its outcome says. The wait assumes a ``pclk`` of at least about 47.6 MHz.
 
 4.4 S4: an LLR table write held open by a paused load (serious)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -775,9 +775,11 @@ level of before the reset is ended with PSLVERR as soon as the low arrives, so
 the core must not take it in the meantime. The low reaches the ``pclk`` side
 within three ``pclk`` periods of the reset's start (one to capture it, one for a
 metastable capture and one through the second stage), and the dropped request
-comes back within three ``clk`` cycles, 33 ns in all. A reset of at least four
-cycles followed by 64 closed cycles keeps the level low for 68 ns or more, which
-covers ``pclk`` down to about 46 MHz.
+comes back within three ``clk`` cycles, 33 ns in all. A reset pulse of four
+cycles is sampled low at three edges or more, and the count opens the core at
+the 64th edge after the release, so the level stays low for 66 ns or more. That
+covers three ``pclk`` periods and three ``clk`` cycles for ``pclk`` down to
+about 47.6 MHz.
 
 LLR table writes are refused with PSLVERR while a codeword is being loaded. The
 core tries the write in a single cycle and refuses it if the decoder is loading
