@@ -156,7 +156,11 @@ foreach line [split [read_text $platform_dir/setRC.tcl] "\n"] {
     }
 }
 set rc_source "kit $platform_dir/setRC.tcl"
-if {$fitted_rc ne "" && [file exists $fitted_rc]} {
+if {$fitted_rc ne "" && ![file exists $fitted_rc]} {
+    puts stderr "setup.tcl: no layer RC fit at $fitted_rc"
+    exit 1
+}
+if {$fitted_rc ne ""} {
     foreach line [split [read_text $fitted_rc] "\n"] {
         if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer res cap]} {
             dict set rc_lines layer $layer [list $res $cap]
