@@ -80,6 +80,18 @@ signoff:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Documents
+# ------------------------------------------------------------------------------
+
+CELL_TABLE      := $(PROJECT)/doc/cells_by_unit.rst
+CELL_TABLE_CPUS ?= 14
+
+.PHONY: cell-table
+cell-table:
+	PLATFORM_DIR=$(PLATFORM_DIR) CELLS_DEF=$(RESULTS)/3_place.def CELLS_TABLE=$(CELL_TABLE) \
+	  taskset -c $(CELL_TABLE_CPUS) $(OPENROAD) -threads 2 -python -exit $(PROJECT)/scripts/cells_by_unit.py
+
+# ------------------------------------------------------------------------------
 # Help
 # ------------------------------------------------------------------------------
 
@@ -94,3 +106,4 @@ help:
 	@echo "make check-placed  legal placement, macros and supply connections of the placed DEF"
 	@echo "make reset-check   four-state simulation: no control output unknown after reset"
 	@echo "make scan-check    shift simulation through every scan chain of the placed netlist"
+	@echo "make cell-table    placed cells and registers by unit, written to doc/cells_by_unit.rst"
