@@ -6,6 +6,7 @@
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/views.mk
 
 SIGNOFF_CONFIG := signoff/ldpc_codec.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
@@ -107,3 +108,5 @@ help:
 	@echo "make reset-check   four-state simulation: no control output unknown after reset"
 	@echo "make scan-check    shift simulation through every scan chain of the placed netlist"
 	@echo "make cell-table    placed cells and registers by unit, written to doc/cells_by_unit.rst"
+	@echo "make views       GDS, LEF abstract, Liberty at SS/TT/FF, netlist, SPEF and SDC of the routed block"
+	@echo "make views-check   read-back of the views: LEF, Liberty, GDS, and the netlist timed against sign-off"
