@@ -103,7 +103,8 @@ RESULTS       := $(LAYOUT_DIR)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 REPORTS       := $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 LAYOUT_DONE   := $(LAYOUT_DIR)/done/$(FLOW_VARIANT)
 
-ORFS = cd $(LAYOUT_DIR) && taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages run one at a time, also when the caller runs make with -j.
+ORFS = cd $(LAYOUT_DIR) && taskset -c $(FLOW_CPUS) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(LAYOUT_DIR) \
@@ -215,7 +216,7 @@ pictures: $(LAYOUT_DONE)/finish
 check-floorplan: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def CHECK_FLOORPLAN_DEF=2_floorplan.def \
 	  FLOW_DIR=$(PROJECT)/flow TECH_RESERVE=$(TECH_RESERVE) \
-	  $(OPENROAD) -exit $(PROJECT)/scripts/check_floorplan.tcl
+	  taskset -c $(FLOW_CPUS) $(OPENROAD) -exit $(PROJECT)/scripts/check_floorplan.tcl
 
 # ------------------------------------------------------------------------------
 # Equivalence
