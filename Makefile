@@ -15,10 +15,14 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 # Generated files
 # ------------------------------------------------------------------------------
 
+# the checks of the sources take the cores beside the flow's, a sign-off job each
+BENCH_CPUS     ?= 8-14
+BENCH_JOBS     ?= 7
+
 .PHONY: generated
 generated:
-	python3 code/construct.py --check
-	python3 model/make_cases.py --check
+	taskset -c $(BENCH_CPUS) python3 code/construct.py --check
+	taskset -c $(BENCH_CPUS) python3 model/make_cases.py --check
 
 # ------------------------------------------------------------------------------
 # Function
@@ -26,15 +30,21 @@ generated:
 
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	taskset -c $(BENCH_CPUS) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/function -j $(BENCH_JOBS)
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed design
 # ------------------------------------------------------------------------------
 
+# One of the flow's cores is left to the single-threaded checks that CI runs
+# beside this one. With fewer than four jobs the two timing audits of the run
+# wait for each other.
+EARLY_JOBS     ?= 7
+
 .PHONY: early
 early: $(LAYOUT_DONE)/place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+	taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(EARLY_JOBS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -43,12 +53,32 @@ early: $(LAYOUT_DONE)/place
 .PHONY: check-placed
 check-placed: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def \
-	  openroad -exit $(PROJECT)/scripts/check_placed.tcl > $(RESULTS)/check_placed.log 2>&1 \
+	  taskset -c $(FLOW_CPUS) openroad -exit $(PROJECT)/scripts/check_placed.tcl > $(RESULTS)/check_placed.log 2>&1 \
 	  || { grep -E "FAIL|check_placed" $(RESULTS)/check_placed.log; exit 1; }
 	grep -E "check_placed" $(RESULTS)/check_placed.log
 
-.PHONY: ci
-ci: generated bench reset-check place equivalence early check-floorplan check-placed scan-check
+# CI runs three queues at once. Synthesis, placement, the equivalence check and
+# the early sign-off follow each other on FLOW_CPUS. The placement and
+# floorplan checks take one thread each, and run after the equivalence check on
+# the core that the early sign-off leaves free. The checks of the sources start
+# at once on BENCH_CPUS, and the reset check and the scan shift follow them
+# there on SIM_CPUS.
+CI_STEPS       := generated bench reset-check place equivalence early check-placed check-floorplan scan-check
+
+.PHONY: ci ci-steps
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-steps
+
+ci-steps: $(CI_STEPS)
+
+# order within each queue, in CI alone
+ifeq ($(MAKECMDGOALS),ci-steps)
+bench: | generated
+reset-check: | bench
+scan-check: | reset-check $(LAYOUT_DONE)/place
+early check-placed: | equivalence
+check-floorplan: | check-placed
+endif
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -98,8 +128,9 @@ cell-table:
 
 .PHONY: help
 help:
-	@echo "make ci          generated files, bench and mutants, flow to placement, equivalence, early sign-off, floorplan check"
-	@echo "make bench       sign-off of lock, design, bench and mutants"
+	@echo "make ci          generated files, bench, coverage and mutants, flow to placement, equivalence, early sign-off,"
+	@echo "                 floorplan and placement checks, reset and scan shift simulations"
+	@echo "make bench       sign-off of lock, design, bench, coverage and mutants"
 	@echo "make signoff     layout to GDS from scratch, the project's checks and the full sign-off run"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make equivalence placed netlist against the RTL"
