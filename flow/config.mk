@@ -34,6 +34,11 @@ export ADDITIONAL_LIBS        = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# Outline of the frozen RTL at 52% starting utilization, derived in the
+# specification. It is fixed here, so that a later netlist cannot move the die.
+export DIE_AREA               = 0 0 279.936 279.840
+export CORE_AREA              = 2.16 2.16 277.776 277.680
+
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/die_area.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/post_floorplan.tcl
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# die_area.tcl : core size from the starting utilization
+# die_area.tcl : starting utilization of the fixed outline
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] plan.tcl]
@@ -56,21 +56,25 @@ foreach {column orient macros} $::plan_stacks {
     set tallest [expr {max($tallest, $height)}]
 }
 
-set height [expr {max(sqrt($core_area), $tallest + 2 * $::plan_halo)}]
-set width  [expr {$core_area / $height}]
-if {$width < $height} { set width $height }
-if {$width > $::plan_aspect_max * $height} {
-    utl::error FLW 910 "core of $core_area um2 cannot keep an aspect of $::plan_aspect_max"
+# The outline is fixed in the floorplan settings. The 52% rule is applied
+# again here, and a netlist that it would give another outline is reported.
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set width  [expr {$x1 - $x0}]
+set height [expr {$y1 - $y0}]
+if {$height < $tallest + 2 * $::plan_halo} {
+    utl::error FLW 912 "core height $height um is below the tallest macro column"
+}
+if {$width > $::plan_aspect_max * $height || $height > $::plan_aspect_max * $width} {
+    utl::error FLW 910 "core of $width x $height um does not keep an aspect of $::plan_aspect_max"
 }
 
-set margin $::plan_core_margin
-set width  [plan_snap $width  $::plan_snap_x]
-set height [plan_snap $height $::plan_snap_y]
-set x1 [expr {$margin + $width}]
-set y1 [expr {$margin + $height}]
-set ::env(CORE_AREA) "$margin $margin $x1 $y1"
-set ::env(DIE_AREA)  "0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]"
-
+set used [expr {$cell_area + $scan_area + $macro_area}]
+set rule_height [expr {max(sqrt($core_area), $tallest + 2 * $::plan_halo)}]
+set rule_width  [plan_snap [expr {max($core_area / $rule_height, $rule_height)}] $::plan_snap_x]
+set rule_height [plan_snap $rule_height $::plan_snap_y]
 utl::info FLW 911 [format "cells %.0f um2, scan %.0f um2, macros %.0f um2: core %.1f x %.1f um at %.1f%%" \
-    $cell_area $scan_area $macro_area $width $height \
-    [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]
+    $cell_area $scan_area $macro_area $width $height [expr {100.0 * $used / ($width * $height)}]]
+if {abs($rule_width - $width) > $::plan_snap_x || abs($rule_height - $height) > $::plan_snap_y} {
+    utl::warn FLW 913 [format "the %.0f%% rule would now give a core of %.1f x %.1f um" \
+        [expr {100 * $::plan_utilization}] $rule_width $rule_height]
+}
