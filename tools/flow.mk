@@ -64,7 +64,7 @@ RTL_PACKAGES  := $(wildcard $(PROJECT)/rtl/*_pkg.sv)
 RTL_SOURCES   := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(PROJECT)/rtl/*.sv))
 SRAMS         := fakeram7_64x256 fakeram7_256x256 fakeram_256x128
 SDC           := $(PROJECT)/constraints/ldpc_codec.sdc
-STAMP_FILES_synth$(LANES) = $(RTL_SOURCES) $(PROJECT)/tools/synth.tcl $(SDC) $(TECH_OUT)/tech.mk
+STAMP_FILES_synth$(LANES) = $(RTL_SOURCES) $(PROJECT)/tools/synth.tcl $(SDC) $(TECH_OUT)/tech.mk $(TECH_LAYER_RC)
 
 # the sources are copied first, so that an edit during a run cannot split the
 # netlist from the reference that the equivalence check reads
