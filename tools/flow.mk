@@ -200,11 +200,14 @@ picture: $(LAYOUT_DONE)/place
 # the routed layout, its small copy for the README, and the congestion map
 LAYOUT_IMAGE  := $(PROJECT)/doc/images/ldpc_codec_layout.png
 CONGESTION_IMAGE := $(PROJECT)/doc/images/ldpc_codec_congestion.png
+REGIONS_IMAGE := $(PROJECT)/doc/images/ldpc_codec_regions.png
 
 pictures: $(LAYOUT_DONE)/finish
 	mkdir -p $(dir $(LAYOUT_IMAGE))
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(LAYOUT_IMAGE) \
 	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_small.log 2>&1
+	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(REGIONS_IMAGE) \
+	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/regions_picture.tcl > $(RESULTS)/picture_regions.log 2>&1
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(RESULTS)/6_final.png \
 	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_final.log 2>&1
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
@@ -213,7 +216,7 @@ pictures: $(LAYOUT_DONE)/finish
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
 	  STAGE_DEF=5_1_grt.def IMAGE=$(CONGESTION_IMAGE) IMAGE_WIDTH=420 CONGESTION_REPORT=$(REPORTS)/congestion_post_repair_timing.rpt \
 	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion_small.log 2>&1
-	@ls -l $(LAYOUT_IMAGE) $(CONGESTION_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
+	@ls -l $(LAYOUT_IMAGE) $(REGIONS_IMAGE) $(CONGESTION_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
 
 check-floorplan: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def CHECK_FLOORPLAN_DEF=2_floorplan.def \
