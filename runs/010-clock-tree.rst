@@ -15,9 +15,9 @@ corner together.
 
 The first tree missed the insertion target of 350 ps at the slow corner by
 80 ps. The clock port sat in the north-west corner, so the farthest registers
-were about 550 um of wire from the root, and the tree had 9 to 11 levels::
-
-    [INFO CTS-0901]  Latency 407.2 - 430.1 ps, skew 22.9 ps, largest slew at a register 90.9 ps
+were about 550 um of wire from the root, and the tree had 9 to 11 levels. The
+tree builder reported a latency of 407.2 to 430.1 ps, 22.9 ps of skew and a
+largest slew of 90.9 ps at a register.
 
 The SRAM clock pins had stayed on the tree in that run, because the query for
 them asked the timer for register clock pins, which leaves macros out. They
