@@ -248,20 +248,28 @@ equivalence: $(LAYOUT_DONE)/place
 # Layout checks of the project
 # ------------------------------------------------------------------------------
 
-# the checks judge the final layout unless CHECK_STAGE names another DEF
+# The checks judge the final layout unless CHECK_STAGE names another DEF. They
+# read OpenRCX extraction with the kit's rules, as sign-off does, since laypnr's
+# own SPEF of the final layout left 2 to 13 ps less slack (run 022).
 CHECK_STAGE   ?= 6_final
-CHECK_SPEF     = $(if $(filter 6_final,$(CHECK_STAGE)),$(RESULTS)/6_final.spef)
+CHECK_EXTRACTION := $(RESULTS)/6_final_openrcx.spef
+CHECK_SPEF     = $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_EXTRACTION))
 CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_RESERVE=$(TECH_RESERVE) \
 	TECH_LAYER_RC=$(TECH_LAYER_RC) TECH_SLVT_CAP=$(TECH_SLVT_CAP) CHECK_DEF=$(RESULTS)/$(CHECK_STAGE).def
 CHECK_RUN      = taskset -c $(CHECK_CPUS) $(OPENROAD) -threads 4
 CHECK_CPUS    ?= 8-11
+
+$(CHECK_EXTRACTION): $(RESULTS)/6_final.def $(PROJECT)/flow/views/extract.tcl
+	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DEF=6_final.def VIEWS_OUT=$@ \
+	  $(CHECK_RUN) -exit $(PROJECT)/flow/views/extract.tcl > $(RESULTS)/openrcx.log 2>&1 \
+	  || { tail -5 $(RESULTS)/openrcx.log; exit 1; }
 
 .PHONY: check-cells check-clock check-reservation
 check-cells:
 	$(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def $(CHECK_RUN) -exit $(PROJECT)/scripts/check_cells.tcl
 
 # skew and insertion delay of clk at each corner, every corner judged
-check-clock:
+check-clock: $(CHECK_SPEF)
 	@mkdir -p $(BUILD)/checks
 	@status=0; for corner in slow typical fast; do \
 	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_SDC=$(SDC) CHECK_SPEF=$(CHECK_SPEF) \
@@ -281,7 +289,7 @@ rc-fit:
 CORRELATION_TABLE ?= $(PROJECT)/runs/slack_correlation.rst
 MARGIN_TABLE      ?= $(PROJECT)/runs/stage_margins.rst
 
-check-slack:
-	$(CHECK_ENV) CHECK_SDC=$(SDC) CHECK_SPEF=$(RESULTS)/6_final.spef TECH_MARGINS=$(TECH_MARGINS) \
+check-slack: $(CHECK_EXTRACTION)
+	$(CHECK_ENV) CHECK_SDC=$(SDC) CHECK_SPEF=$(CHECK_EXTRACTION) TECH_MARGINS=$(TECH_MARGINS) \
 	  GRT_SLACKS=$(REPORTS)/5_grt_end_slack.txt CORRELATION_TABLE=$(CORRELATION_TABLE) MARGIN_TABLE=$(MARGIN_TABLE) \
 	  $(CHECK_RUN) -exit $(PROJECT)/scripts/slack_tables.tcl
