@@ -114,8 +114,6 @@ ORFS = cd $(LAYOUT_DIR) && taskset -c $(FLOW_CPUS) $(MAKE) -j 1 --no-print-direc
 	SYNTH_NETLIST_FILES=$(RESULTS)/1_2_yosys.v \
 	DONT_USE_CELLS="$(TECH_DONT_USE)" \
 	TECH_LAYER_RC=$(TECH_LAYER_RC) \
-	PRE_CTS_TCL=$(PROJECT)/tools/cts_estimates.tcl \
-	CLOCK_TREE_TCL=$(PROJECT)/tools/clock_tree.tcl \
 	TECH_MARGINS=$(TECH_MARGINS) \
 	TECH_RESERVE=$(TECH_RESERVE) \
 	TECH_SCAN_TWINS=$(TECH_SCAN_TWINS) \
@@ -134,7 +132,7 @@ STAMP_FILES_floorplan = $(PROJECT)/flow/config.mk $(PROJECT)/flow/plan.tcl $(PRO
 	$(PROJECT)/flow/macros.tcl $(PROJECT)/flow/pdn.tcl $(TECH_OUT)/tech.mk \
 	$(TECH_LAYER_RC) $(TECH_MARGINS) $(TECH_RESERVE)
 STAMP_FILES_place = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/place_repair.tcl $(PROJECT)/flow/report_place.tcl
-STAMP_FILES_cts   = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/cts_estimates.tcl $(PROJECT)/tools/clock_tree.tcl
+STAMP_FILES_cts   = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/post_cts.tcl
 STAMP_FILES_grt   = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/report_global_route.tcl
 STAMP_FILES_route = $(PROJECT)/flow/finish.mk
 STAMP_FILES_finish = $(PROJECT)/flow/finish.mk
