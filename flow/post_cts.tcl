@@ -20,12 +20,6 @@ estimate_parasitics -placement
 
 report_clock_skew -setup > [file join $::env(REPORTS_DIR) 4_cts_skew_before.rpt]
 
-# the tree evened out by the tool's own step, where the flow names one
-if {[info exists ::env(CLOCK_TREE_TCL)]} {
-    source $::env(CLOCK_TREE_TCL)
-    report_clock_skew -setup > [file join $::env(REPORTS_DIR) 4_cts_skew_evened.rpt]
-}
-
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
