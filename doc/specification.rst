@@ -906,6 +906,12 @@ Die             279.936 x 279.840
 Core            275.6 x 275.5
 ==============  ===================
 
+The outline is fixed in the floorplan settings as the die area and the core
+area from (2.16, 2.16) to (277.776, 277.680) um, which is 78,337 um2 of die.
+The floorplan step applies the 52% rule again to the netlist it is given and
+warns where the rule would now give another outline, but a new synthesis
+result or an ECO cannot move the die.
+
 11.2 Regions
 ~~~~~~~~~~~~
 
@@ -1033,8 +1039,28 @@ nothing shared. Hold is checked with 10 ps of uncertainty.
 
 Each pre-route stage (floorplan, placement, clock tree and global route) keeps
 a setup margin above zero slack, set in the technology set-up, so that the
-slack lost to extraction at sign-off stays within it. The final run records
-the loss of each stage against its margin.
+slack lost to extraction at sign-off stays within it. A margin is derived from
+the margin table of the final layout. For each of the 1,000 ends that are worst
+after OpenRCX extraction at SS, the loss is its slack as the stage estimates it
+less its extracted slack, and the margin must be at least the 95th percentile
+of these losses. The margins and losses of the final layout (run 025) are
+listed below.
+
+==============  ========  ========  ================================
+Stage           Margin    95% loss  Estimate
+==============  ========  ========  ================================
+floorplan       100 ps    177.7 ps  ideal clocks, no wires
+placement       60 ps     51.2 ps   ideal clocks, placement wires
+clock tree      40 ps     17.9 ps   propagated tree, placement wires
+global route    25 ps     0.8 ps    the stage's own report
+==============  ========  ========  ================================
+
+The clock tree and global route keep more than the rule asks, because the hold
+repair that follows each of them takes some setup slack. The floorplan stage
+misses the rule. A margin of 200 ps was tried (run 020). The floorplan repair
+then reached 198.9 ps on its own estimate, but it sized the netlist up for an
+estimate without wires, and the loss of that layout rose with it, to 221.6 ps.
+The margin therefore stays at 100 ps and the floorplan row is an open item.
 
 Long paths are fixed in the RTL until placed timing at SS, with scan, clock
 gates, OCV and uncertainty, is within 50 ps of the period. SLVT cells are at
@@ -1195,14 +1221,15 @@ Placed cells at 128 lanes             108,078 (planned about 108,000)           
 Instances after routing               125,685, 5.1% of them SLVT                 run 017
 Scan chains                           15 of 1,307 or 1,308 flops on clk, 85 on   run 017
                                       pclk
-Global-route overflow                 4 tracks                                   run 017
-Skew and insertion delay at SS        59.7 ps and 333.7 ps                       run 017
+Global-route overflow                 4 tracks                                   run 025
+Skew and insertion delay at SS        57.6 ps and 332.5 ps                       run 025
 ====================================  =========================================  ======================
 
 The placed cell count is the planned size of section 3, against the estimate
-of about 50,000 in the requirements. The skew misses its target of 40 ps
-(section 8.1). The sign-off figures of the routed block are recorded with
-run 017.
+of about 50,000 in the requirements. The skew misses its target of 40 ps at SS
+(section 8.1), and global routing ends with overflow. Runs 019 and 025 rebuilt
+the layout of run 017 byte for byte, and its sign-off figures are recorded
+with run 018.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~
