@@ -17,7 +17,9 @@ sixteen flash channels. Each copy is a flat hard block of 279.936 x 279.840 um
 channel pair, its north edge the host-side data path, its east edge the APB
 interconnect and its west edge the clock, reset and test signals. Ports and
 registers are specified in the LDPC Codec Interface, and the block in the LDPC
-Codec Block Specification.
+Codec Block Specification. The layout figures below are those of run 018,
+whose final DEF runs 019 and 025 rebuilt byte for byte, and of the hand-off
+views written from it (run 024).
 
 Every figure in these notes names the run that gave it. Run 018 is the latest
 full sign-off (SIGNOFF PASS), and its routed DEF gives the pin and track
@@ -35,7 +37,7 @@ near the logic that it serves. Both spans are given below, as distances from
 the block origin at the south-west corner.
 
 =====  ===========================================  ====  =====  ==================  ==================
-Edge   Ports                                        Pins  Layer  Allowed span (um)   Used in run 018
+Edge   Ports                                        Pins  Layer  Allowed span (um)   Used in run 025
 =====  ===========================================  ====  =====  ==================  ==================
 South  ``soft_*`` (soft input)                      399   M5     x 36.160-127.795    x 58.188-127.788
 South  ``cw_*`` (codeword output)                   132   M5     x 205.795-260.776   x 224.556-260.748
@@ -50,7 +52,7 @@ West   ``rst_n``, ``scan_en``, ``test_mode``,       35    M4     y 251.856-279.8
 The spans of the south and north pins are those of the lane column (L) and
 the encoder column (E) of the floorplan (LDPC Codec Block Specification,
 section 11.2). The LEF view gives the position of every pin, and the table
-follows the placement of run 018. A new layout can move pins within their
+follows the placement of run 025. A new layout can move pins within their
 allowed spans.
 
 ------------------
@@ -99,13 +101,15 @@ The block builds one tree for each clock from a fixed set of SLVT clock
 buffers and inverters. The ``clk`` tree starts at the pin in the middle of the
 west edge and reaches the SRAM clock pins on the same tree as the registers.
 Its targets at SS are 40 ps of skew and 350 ps of insertion delay. The
-figures of run 018 are given below.
+figures are given below, the first two from the project's check on OpenRCX
+extraction of run 025 and the others from sign-off of run 018, whose layout
+run 025 rebuilt.
 
 =====================================  ==============  =========  ===========
-Figure                                 Run 018         Target     Result
+Figure                                 Measured        Target     Result
 =====================================  ==============  =========  ===========
-``clk`` skew at SS                     59.7 ps         40 ps      missed
-``clk`` insertion delay at SS          333.7 ps        350 ps     met
+``clk`` skew at SS                     57.6 ps         40 ps      missed
+``clk`` insertion delay at SS          332.5 ps        350 ps     met
 sign-off's port skew of ``clk``, SS    18.9 ps         50 ps      met
 clock slew at TT                       44.7 ps         60 ps      met
 setup slack, ``func``, SS              +56.9 ps        0          met
@@ -144,11 +148,9 @@ condition is therefore::
 With the shortest reset of four cycles and T_clk = 1 ns, T_pclk must be at
 most 21 ns, so ``pclk`` must run at 47.6 MHz or more. A longer reset widens
 the window by its extra cycles, and a reset of 16 cycles allows 40 MHz. The
-LDPC Codec Block Specification (section 8.3) counts 68 ns, four reset cycles
-and 64 closed cycles, and gives about 46 MHz. That count is 2 ns too long, one
-cycle because the counter opens at the 64th edge and one because a four-cycle
-reset can be taken at three edges. The bound follows from the RTL. No run
-checks it, because the testbench runs ``pclk`` at 100 MHz only.
+bound follows from the RTL, as the LDPC Codec Block Specification (section
+8.3) derives it. No run checks it, because the testbench runs ``pclk`` at
+100 MHz only.
 
 -----------
 5. Resets
@@ -314,11 +316,10 @@ each side, so each obstruction runs from 48 nm to 144 nm east of a reserved
 track, over the two tracks that the block keeps. M1 to M6 are obstructed over
 the whole block, and M8 and M9 everywhere but the supply pins.
 
-In run 018, 152 signal via landings of the block on M7 lie 16 nm from the
-wire of a reserved track, inside its spacing, on 126 of the 1,458 reserved
-tracks. None lies on a reserved wire. Until that open item is closed, the LEF
-view must show these landings as obstructions, and the top level must keep
-its wires on those tracks clear of them.
+The project's reservation check finds no shape of the block on a reserved
+track or within its spacing in the final layout. The nearest block shapes are
+the min-area patches of the router on the kept tracks beside a reserved one,
+which stand exactly at the spacing.
 
 The block must be placed with its M7 grid on the top level's. Its tracks lie
 at 16 nm plus a multiple of 64 nm from its origin, and at 48 nm plus a
@@ -388,21 +389,35 @@ pins.
 12. Hand-off views
 ------------------
 
-``make views`` builds the views below from the final routed database into
-``build/views/``. No run has recorded them yet.
+``make views`` builds the views below from the final routed database of the
+flow into ``build/views/``, and ``make views-check`` reads each one back
+(run 024). None of them is committed.
 
 =========  ========================================================================
 View       Contents
 =========  ========================================================================
-GDS        layout of the block, with the SRAMs as empty cells
-LEF        abstract with its pins, M1 to M6 obstructed, M7 obstructed but for the
-           reserved tracks and their spacing (section 9), M8 and M9 supply pins
+GDS        layout of the block, merged with the kit's cells, the SRAMs as empty
+           cells
+LEF        abstract with its 930 pins, M1 to M6 obstructed, M7 obstructed but for
+           the reserved tracks and their spacing (section 9), M8 and M9 supply pins
 Liberty    SS, TT and FF, each written in a session of its own from the extracted
-           layout, with both clocks and the SRAM timing from their typical views
-Netlist    Verilog netlist of the final layout, with scan chains and clock gates
-SPEF       parasitics of the final route, one file for each corner
-SDC        constraints of the ``func`` and ``shift`` modes
+           layout and an SDC without its input driver, with both clocks. The SRAM
+           timing inside rests on their typical-only views.
+Netlist    Verilog netlist of the final layout without fillers, decaps and taps,
+           with scan chains and clock gates and no supply connections
+SPEF       parasitics of the final route for each corner, from sign-off's
+           extraction where it exists and from OpenRCX with the kit's rules
+           otherwise
+SDC        constraints of the ``func`` and ``shift`` modes as written from a
+           session at SS
 =========  ========================================================================
+
+The read-back found every pin of the LEF at the layout's pin and no block
+shape within a reserved M7 band, read all three Liberty models, found the
+GDS's outline equal to the LEF's, and timed the netlist with its SPEF and SDC
+to sign-off's setup at SS and hold at FF within 0.01 ps. Without the SDC's
+input driver, the models' worst hold is -1.59 ps at FF, from ``scan_in[6]`` to
+its chain's first flop, so the top level's drivers and wires must cover it.
 
 ---------------------------------------
 13. Placement next to the flash channel
