@@ -98,3 +98,15 @@ that same gated branch (run 022), so the clock tree stage went back to that of
 run 018, and skew stays open in ``signoff/pending`` with the figures of run
 025. The extraction rules for the tree, with a hold repair on the routed
 layout and copies of the wide-spread clock gate, are the next attempt.
+
+5. Floorplan margin
+===================
+
+The eight-thread trial of the table (row seven) also kept a floorplan margin
+of 200 ps in place of 100 ps, since the 95% loss from the floorplan's estimate
+to extraction had been 186.2 ps, and widened the strip beside column B (run
+023). The floorplan repair reached +198.9 ps on its estimate without wires, one
+end 1.1 ps short, with 28,345 cells resized against 25,179 at 100 ps. The
+loss of that layout rose with the margin, to 221.6 ps at the floorplan and
+62.8 ps at placement, which then missed its 60 ps too. The extra sizing bought
+slack only where wires were left out, so the margin went back to 100 ps.
