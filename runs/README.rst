@@ -32,9 +32,16 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 013  reservation, RC fit, tables   route        +48.8      0          +10.1     12        3      -
 014  full sign-off of run 012      sign-off     pass       0          +1.0      -         -      -
 015  clean checkout, CI target     placement    +54.3      0          -8.0      -         -      16,035
-016  frozen RTL, grid change      global rt.   +39.1      0          +10.3     4         0      17,663
-017  make signoff, clean clone    sign-off     +56.9      0          +8.7      4         0      17,663
-018  make signoff, recorded       sign-off     +56.9      0          +8.7      4         0      17,663
+016  frozen RTL, grid change       global rt.   +39.1      0          +10.3     4         0      17,663
+017  make signoff, clean clone     sign-off     +56.9      0          +8.7      4         0      17,663
+018  make signoff, recorded        sign-off     +56.9      0          +8.7      4         0      17,663
+019  frozen layout rebuilt         route        +39.1      0          +10.3     4         0      17,663
+020  skew of clk at SS             route        +38.5      0          +10.2     9         0      -
+021  set-up without the RC fit     set-up       -          -          -         -         -      -
+022  closure layout, make signoff  sign-off     fail       -          -3.6      16        0      17,388
+023  global-route overflow         global rt.   +39.1      0          +10.3     4         -      -
+024  hand-off views, read back     views        +56.9      0          +8.7      4         0      17,663
+025  make signoff, clean clone     sign-off     pass       0          +8.6      4         0      17,663
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -42,4 +49,11 @@ against derated capacity. Runs 002 to 007 are at 128 lanes unless the subject
 says otherwise. Run 012's slacks are sign-off's, extracted, setup at the slow
 corner and hold at the fast one; runs 010, 011 and 013 give the flow's own
 estimate at their stage. Runs 017 and 018 give sign-off's slacks, on the
-layout of run 016 rebuilt from a clean checkout.
+layout of run 016 rebuilt from a clean checkout. Runs 019 and 025 rebuilt
+that same layout, byte for byte, and run 023's row gives its overflow, which
+its trials did not lower. Run 020 gives the eight-thread trial
+of its skew attempts at global route, and run 022 sign-off's hold at FF, which
+failed, before the run was stopped. Run 024 gives the slacks of the hand-off
+netlist timed again with its own SPEF and SDC. Run 025's sign-off had passed
+slack and every other check that had ended when it was recorded, with IR drop,
+routing, clocks and goals still running.
