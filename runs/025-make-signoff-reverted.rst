@@ -47,8 +47,8 @@ SPEF. The hand-off views were written from this layout and read back
 ===========
 
 Sign-off was still running when this record was written. Every check that
-had ended by then passed, as listed below, and IR drop, routing, clocks, goals
-and record had not ended. Run 018 passed all of them on the same layout::
+had ended by then passed, as listed below, and clocks, goals and record had
+not ended. Run 018 passed all of them on the same layout::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 97 s
@@ -71,6 +71,8 @@ and record had not ended. Run 018 passed all of them on the same layout::
     PASS  macros       15 of 15 items passed, 2617 s
     PASS  power        4 of 4 items passed, 3296 s
     PASS  drc          3 of 3 items passed, 3327 s
+    PASS  ir           2 of 2 items passed, 4132 s
+    PASS  routing      6 of 6 items passed, 4576 s
 
 The worst hold at FF in mode func was +8.6 ps, as in run 018. DRC ran on 157
 of the die's 784 windows. ``make signoff`` ends with an error in any case,

@@ -55,5 +55,5 @@ its trials did not lower. Run 020 gives the eight-thread trial
 of its skew attempts at global route, and run 022 sign-off's hold at FF, which
 failed, before the run was stopped. Run 024 gives the slacks of the hand-off
 netlist timed again with its own SPEF and SDC. Run 025's sign-off had passed
-slack and every other check that had ended when it was recorded, with IR drop,
-routing, clocks and goals still running.
+slack, IR drop, routing and every other check that had ended when it was
+recorded, with clocks and goals still running.
