@@ -11,6 +11,10 @@ CLOCK_ROOT                    = $(filter BUFx12f%,$(TECH_CLOCK_CELLS))
 export CTS_ARGS               = -buf_list "$(TECH_CLOCK_CELLS)" -root_buf $(CLOCK_ROOT) \
                                 -max_skew 15 -max_slew 55
 
+# Before the tree, each clock gate whose registers span more than 90 um gets a
+# copy for each region of about that size (flow/clone_gates.tcl).
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CLONE_SPAN             = 90
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # repair runs in POST_CTS_TCL, once the SDC has been read against the tree
