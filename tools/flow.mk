@@ -114,6 +114,8 @@ ORFS = cd $(LAYOUT_DIR) && taskset -c $(FLOW_CPUS) $(MAKE) -j 1 --no-print-direc
 	SYNTH_NETLIST_FILES=$(RESULTS)/1_2_yosys.v \
 	DONT_USE_CELLS="$(TECH_DONT_USE)" \
 	TECH_LAYER_RC=$(TECH_LAYER_RC) \
+	CTS_ESTIMATES_TCL=$(PROJECT)/tools/cts_estimates.tcl \
+	POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl \
 	TECH_MARGINS=$(TECH_MARGINS) \
 	TECH_RESERVE=$(TECH_RESERVE) \
 	TECH_SCAN_TWINS=$(TECH_SCAN_TWINS) \
@@ -132,9 +134,10 @@ STAMP_FILES_floorplan = $(PROJECT)/flow/config.mk $(PROJECT)/flow/plan.tcl $(PRO
 	$(PROJECT)/flow/macros.tcl $(PROJECT)/flow/pdn.tcl $(TECH_OUT)/tech.mk \
 	$(TECH_LAYER_RC) $(TECH_MARGINS) $(TECH_RESERVE)
 STAMP_FILES_place = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/place_repair.tcl $(PROJECT)/flow/report_place.tcl
-STAMP_FILES_cts   = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/post_cts.tcl
+STAMP_FILES_cts   = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/pre_cts.tcl $(PROJECT)/flow/clone_gates.tcl \
+	$(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/cts_estimates.tcl
 STAMP_FILES_grt   = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/report_global_route.tcl
-STAMP_FILES_route = $(PROJECT)/flow/finish.mk
+STAMP_FILES_route = $(PROJECT)/flow/finish.mk $(PROJECT)/tools/routed_repair.tcl
 STAMP_FILES_finish = $(PROJECT)/flow/finish.mk
 
 # each stage starts afresh when its own inputs or an earlier stage changed
@@ -277,6 +280,19 @@ check-clock: $(CHECK_SPEF)
 
 check-reservation:
 	$(CHECK_ENV) $(CHECK_RUN) -python -exit $(PROJECT)/scripts/check_reservation.py
+
+# Overflow of the global route: the last count of overflowing tracks that the
+# router printed in the global-route stage (GRT-9038). A missing log or count
+# fails, and so does any overflow.
+GRT_LOG       ?= $(LAYOUT_DIR)/logs/asap7/$(TOP)/$(FLOW_VARIANT)/5_1_grt.log
+
+.PHONY: check-overflow
+check-overflow:
+	@test -f $(GRT_LOG) || { echo "FAIL no global-route log $(GRT_LOG)"; exit 1; }
+	@tracks=$$(grep "GRT-9038" $(GRT_LOG) | tail -n 1 | sed -n 's/.*Overflow: \([0-9][0-9]*\) tracks.*/\1/p'); \
+	  if [ -z "$$tracks" ]; then echo "FAIL no overflow count in $(GRT_LOG)"; exit 1; fi; \
+	  echo "global-route overflow: $$tracks tracks ($(GRT_LOG))"; \
+	  if [ "$$tracks" -gt 0 ]; then echo "FAIL global-route overflow of $$tracks tracks"; exit 1; fi
 
 # per-layer RC fitted to the extraction of the routed block, written into tech/
 .PHONY: rc-fit check-slack

@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------------------
+# routed_repair.tcl : timing repaired on the extracted, routed layout
+# ------------------------------------------------------------------------------
+# The flow's hold repair at global route reads the router's estimate, and the
+# routed wires then took up to 14 ps of hold from SRAM inputs (run 022). Here
+# the routed block is extracted with the kit's rules, as sign-off extracts it,
+# and hold is mended to the flow's hold margin of 10 ps (HOLD_SLACK_MARGIN,
+# which the route stage does not carry) at both corners.
+
+repair_routed_timing -hold_margin 10 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
