@@ -90,7 +90,7 @@ endif
 # writes the main figures into runs/signoff.csv, to be committed.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-slack
+SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-overflow check-slack
 SIGNOFF_LOGS   := $(BUILD)/signoff/logs
 
 .PHONY: signoff
