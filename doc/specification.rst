@@ -309,9 +309,9 @@ The large shares have these causes:
 * The layout's timing and slew repair adds 9,358 buffers (8.7%), and the ports
   take 626 more. A third of the added buffers are on the nets of the lanes.
 
-The routed block of run 019 holds 125,685 cells (section 15.2), because the
-clock tree and hold repair come after placement and add 845 clock buffers and
-15,484 hold buffers. Two thirds of the buffers that the layout has added by
+The routed block of run 028 holds 125,351 cells (section 15.2), because the
+clock tree and the hold repairs come after placement and add 1,244 clock
+buffers and 13,944 hold buffers. Two thirds of the buffers that the layout has added by
 then are on the nets of the lanes, the check state and the message buffer.
 
 Halving the lanes saves little. At 64 lanes each lane serves two check rows, so
@@ -756,7 +756,11 @@ Clock     Frequency  Shift mode                         Domain
 
 ``clk`` has one tree built from the fixed subset of clock buffers and
 inverters, with the SRAM clock pins on the register tree. Its targets at SS are
-40 ps of skew and 350 ps of insertion delay.
+40 ps of skew and 350 ps of insertion delay. Before the tree is built, each
+clock gate whose registers span more than 90 um is copied once for each region
+of about 90 um of its registers, so that no gated branch runs across the die
+(50 copies of 24 gates in run 028). The copies are the same cell on the same
+clock, enable and test inputs.
 
 8.2 Resets
 ~~~~~~~~~~
@@ -1043,24 +1047,30 @@ slack lost to extraction at sign-off stays within it. A margin is derived from
 the margin table of the final layout. For each of the 1,000 ends that are worst
 after OpenRCX extraction at SS, the loss is its slack as the stage estimates it
 less its extracted slack, and the margin must be at least the 95th percentile
-of these losses. The margins and losses of the final layout (run 025) are
+of these losses. The margins and losses of the final layout (run 028) are
 listed below.
 
 ==============  ========  ========  ================================
 Stage           Margin    95% loss  Estimate
 ==============  ========  ========  ================================
-floorplan       100 ps    177.7 ps  ideal clocks, no wires
-placement       60 ps     51.2 ps   ideal clocks, placement wires
-clock tree      40 ps     17.9 ps   propagated tree, placement wires
-global route    25 ps     0.8 ps    the stage's own report
+floorplan       100 ps    184.9 ps  ideal clocks, no wires
+placement       60 ps     56.7 ps   ideal clocks, placement wires
+clock tree      40 ps     14.7 ps   propagated tree, placement wires
+global route    25 ps     0.9 ps    the stage's own report
 ==============  ========  ========  ================================
 
 The clock tree and global route keep more than the rule asks, because the hold
 repair that follows each of them takes some setup slack. The floorplan stage
-misses the rule. A margin of 200 ps was tried (run 020). The floorplan repair
-then reached 198.9 ps on its own estimate, but it sized the netlist up for an
-estimate without wires, and the loss of that layout rose with it, to 221.6 ps.
-The margin therefore stays at 100 ps and the floorplan row is an open item.
+misses the rule, and three attempts have not met it. A margin of 200 ps (run
+020) made the floorplan repair size the netlist up for an estimate without
+wires, and the loss of that layout rose with it, to 221.6 ps. Wire loads by
+fanout, fitted to the extraction of the routed block, left 119 to 184 ps at the
+95th percentile, and the median wire load read by the floorplan stage brought
+the estimate of the worst end within 3.3 ps of extraction but left 204.9 ps at
+the 95th percentile (run 027). Before placement no estimate tells which nets
+are long, so the losses spread over 120 to 230 ps between the 5th and 95th
+percentiles. The margin therefore stays at 100 ps and the floorplan row is an
+open item.
 
 Long paths are fixed in the RTL until placed timing at SS, with scan, clock
 gates, OCV and uncertainty, is within 50 ps of the period. SLVT cells are at
@@ -1218,18 +1228,20 @@ Stall beats per rate and rule         section 6.5                               
 Girth of each rate                    6 at every rate                            construction script
 Synthesized cells at 128 lanes        99,034, of which 19,702 registers          run 017
 Placed cells at 128 lanes             108,078 (planned about 108,000)            run 019
-Instances after routing               125,685, 5.1% of them SLVT                 run 017
+Instances after routing               125,351, 5.8% of them SLVT                 run 028
 Scan chains                           15 of 1,307 or 1,308 flops on clk, 85 on   run 017
                                       pclk
-Global-route overflow                 4 tracks                                   run 025
-Skew and insertion delay at SS        57.6 ps and 332.5 ps                       run 025
+Global-route overflow                 9 tracks                                   run 028
+Skew and insertion delay at SS        39.6 ps and 307.8 ps                       run 028
+Skew at TT and FF                     32.9 ps and 30.5 ps                        run 028
 ====================================  =========================================  ======================
 
 The placed cell count is the planned size of section 3, against the estimate
-of about 50,000 in the requirements. The skew misses its target of 40 ps at SS
-(section 8.1), and global routing ends with overflow. Runs 019 and 025 rebuilt
-the layout of run 017 byte for byte, and its sign-off figures are recorded
-with run 018.
+of about 50,000 in the requirements. The skew meets its target of 40 ps at
+every corner (section 8.1) with the copied clock gates of run 026, and global
+routing ends with overflow. Run 028 rebuilt the layout of run 026's kept trial
+byte for byte from a clean checkout, and its sign-off figures are recorded in
+``runs/signoff.csv``.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~
@@ -1246,7 +1258,7 @@ electrical rules, the layout, the power grid, static IR drop, DRC and LVS.
 The project's own scripts cover the targets that the command does not measure:
 the scan shift simulation through every chain, the four-state reset
 simulation, utilization, skew and insertion delay, the SLVT share, the M7
-reservation, the estimated-to-extracted slack correlation (within 5% of the
+reservation, global-route overflow, the estimated-to-extracted slack correlation (within 5% of the
 period on 95% of the 1,000 worst endpoints) and the per-stage margin table.
 The four-state reset simulation also pulses each reset alone for four cycles,
 with both pin edges 20 ps before a clock edge, and fails if a synchronized
