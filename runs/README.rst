@@ -42,6 +42,9 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 023  global-route overflow         global rt.   +39.1      0          +10.3     4         -      -
 024  hand-off views, read back     views        +56.9      0          +8.7      4         0      17,663
 025  make signoff, clean clone     sign-off     pass       0          +8.6      4         0      17,663
+026  skew: gate copies, hold       route        +45.2      0          +12.0     9         0      17,502
+027  floorplan stage margin        route        +64.2      0          -         10        0      -
+028  make signoff, clean clone     sign-off     +45.2      0          +12.0     9         0      17,502
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -56,4 +59,27 @@ of its skew attempts at global route, and run 022 sign-off's hold at FF, which
 failed, before the run was stopped. Run 024 gives the slacks of the hand-off
 netlist timed again with its own SPEF and SDC. Run 025's sign-off had passed
 slack, IR drop, routing and every other check that had ended when it was
-recorded, with clocks and goals still running.
+recorded, with clocks and goals still running. Run 026 gives setup at SS and hold at
+FF of the func mode on OpenRCX extraction of its kept trial, timed with the
+sign-off SDC, and run 027 the setup of its trial in the flow, and run 028 rebuilt the layout of run 026's kept
+trial byte for byte from a clean checkout.
+
+The runs below were built from a clean checkout or an unchanged copy of one
+commit. The others ran on a working copy with the changes that their record
+describes, runs 026 and 027 on one of commit ``eeac712``, and each change that
+was kept was committed after its run.
+
+===  ===========  ==================================================
+Run  Commit       Build
+===  ===========  ==================================================
+009  ``3e772b6``  clean checkout, CI target
+014  ``00f17f9``  full sign-off of run 012's layout
+015  ``7097292``  clean checkout, CI target
+017  ``58f40bd``  clean checkout, ``make signoff``
+018  ``9ec0f42``  clean checkout, ``make signoff`` with ``--record``
+019  ``22058ba``  empty build folder, flow to GDS
+021  ``22058ba``  technology set-up without the RC fit
+022  ``48e8b82``  clean checkout, ``make signoff`` with ``--record``
+025  ``7d7ec5c``  clean checkout, ``make signoff``
+028  ``fafac54``  clean checkout, ``make signoff`` with ``--record``
+===  ===========  ==================================================
