@@ -13,15 +13,16 @@ LDPC Codec Integration Notes
 
 The controller carries eight copies of ``ldpc_codec``, one for each pair of its
 sixteen flash channels. Each copy is a flat hard block of 279.936 x 279.840 um
-(run 018) with 14 SRAM macros inside. Its south edge faces the buffers of its
+(run 028) with 14 SRAM macros inside. Its south edge faces the buffers of its
 channel pair, its north edge the host-side data path, its east edge the APB
 interconnect and its west edge the clock, reset and test signals. Ports and
 registers are specified in the LDPC Codec Interface, and the block in the LDPC
-Codec Block Specification. The layout figures below are those of run 018,
-whose final DEF runs 019 and 025 rebuilt byte for byte, and of the hand-off
-views written from it (run 024).
+Codec Block Specification. The layout figures below are those of run 028 and
+of the hand-off views written from it. Its floorplan, placement, pins and scan
+chains are byte for byte those of runs 018 and 025, and its clock tree and
+routing are new (run 026).
 
-Every figure in these notes names the run that gave it. Run 018 is the latest
+Every figure in these notes names the run that gave it. Run 028 is the latest
 full sign-off (SIGNOFF PASS), and its routed DEF gives the pin and track
 positions.
 
@@ -37,7 +38,7 @@ near the logic that it serves. Both spans are given below, as distances from
 the block origin at the south-west corner.
 
 =====  ===========================================  ====  =====  ==================  ==================
-Edge   Ports                                        Pins  Layer  Allowed span (um)   Used in run 025
+Edge   Ports                                        Pins  Layer  Allowed span (um)   Used in run 028
 =====  ===========================================  ====  =====  ==================  ==================
 South  ``soft_*`` (soft input)                      399   M5     x 36.160-127.795    x 58.188-127.788
 South  ``cw_*`` (codeword output)                   132   M5     x 205.795-260.776   x 224.556-260.748
@@ -52,7 +53,7 @@ West   ``rst_n``, ``scan_en``, ``test_mode``,       35    M4     y 251.856-279.8
 The spans of the south and north pins are those of the lane column (L) and
 the encoder column (E) of the floorplan (LDPC Codec Block Specification,
 section 11.2). The LEF view gives the position of every pin, and the table
-follows the placement of run 025. A new layout can move pins within their
+follows the placement of run 028. A new layout can move pins within their
 allowed spans.
 
 ------------------
@@ -100,25 +101,26 @@ Clock     ``func``       ``shift``    Domain
 The block builds one tree for each clock from a fixed set of SLVT clock
 buffers and inverters. The ``clk`` tree starts at the pin in the middle of the
 west edge and reaches the SRAM clock pins on the same tree as the registers.
+Clock gates whose registers lie far apart are copied for each region of them
+before the tree is built, so the netlist holds 50 copies of 24 of the RTL's
+clock gates, each on the same clock, enable and test inputs as its original.
 Its targets at SS are 40 ps of skew and 350 ps of insertion delay. The
 figures are given below, the first two from the project's check on OpenRCX
-extraction of run 025 and the others from sign-off of run 018, whose layout
-run 025 rebuilt.
+extraction and the others from sign-off, all of run 028.
 
 =====================================  ==============  =========  ===========
 Figure                                 Measured        Target     Result
 =====================================  ==============  =========  ===========
-``clk`` skew at SS                     57.6 ps         40 ps      missed
-``clk`` insertion delay at SS          332.5 ps        350 ps     met
-sign-off's port skew of ``clk``, SS    18.9 ps         50 ps      met
-clock slew at TT                       44.7 ps         60 ps      met
-setup slack, ``func``, SS              +56.9 ps        0          met
-hold slack, ``func``, FF               +8.7 ps         0          met
-setup slack, ``shift``, SS             +240.8 ps       0          met
+``clk`` skew at SS                     39.6 ps         40 ps      met
+``clk`` insertion delay at SS          307.8 ps        350 ps     met
+sign-off's port skew of ``clk``, SS    16.8 ps         50 ps      met
+clock slew at TT                       51.3 ps         60 ps      met
+setup slack, ``func``, SS              +45.2 ps        0          met
+hold slack, ``func``, FF               +12.0 ps        0          met
+setup slack, ``shift``, SS             +200.4 ps       0          met
 =====================================  ==============  =========  ===========
 
-The missed skew is an open item of the sign-off set-up, and the slacks above
-include it. The top level balances its clock to the block against the
+The top level balances its clock to the block against the
 block's insertion delay, which the Liberty views carry. The block needs no
 phase relation between ``clk`` and ``pclk``, and the top level treats every
 path between them as asynchronous. Within the block, paths between the two
@@ -249,7 +251,7 @@ the memory cannot be read back over APB.
 
 The block has two supplies, VDD and VSS, with its mesh on M8 and M9. The
 supply pins are the block's M9 straps, 1.6 um wide and running the height of
-the core. The mesh of run 018 is given below, with positions from the block
+the core. The mesh of run 028 is given below, with positions from the block
 origin.
 
 =====  ==========  ==========  =======  ====================  ====================
@@ -266,19 +268,19 @@ runs no M8 or M9 of its own over the block elsewhere.
 
 Static IR drop inside the block is limited to 3% of the supply on each rail,
 measured by sign-off from the block's supply pins at the workload's power.
-The drop of run 018 is given below.
+The drop of run 028 is given below.
 
 =====  ======  =======  =========
-Rail   Limit   Run 018  Left
+Rail   Limit   Run 028  Left
 =====  ======  =======  =========
-VDD    3%      2.59%    0.41%
-VSS    3%      2.94%    0.06%
+VDD    3%      2.23%    0.77%
+VSS    3%      2.84%    0.16%
 =====  ======  =======  =========
 
 The top level's drop to the block's supply pins adds to these figures. The 3%
 is therefore the block's share of the chip's budget, and the chip must hold
-the block's drop plus the top level's own. Sign-off gave 121.2 mW at TT on the
-sustained workload run (run 018). Its limits take the SRAMs at the powers
+the block's drop plus the top level's own. Sign-off gave 121.7 mW at TT on the
+sustained workload run (run 028). Its limits take the SRAMs at the powers
 listed below.
 
 ==================  =====  =========  ==========
@@ -297,7 +299,7 @@ Total               14                32.5
 M7 is vertical, with a pitch of 64 nm, wires of 32 nm and a spacing of 32 nm.
 One track in three across the whole block is left to the top level's routes
 over the block. The block's own M7 grid is the kit's, starting at x = 16 nm,
-with every third track taken out. The routed DEF of run 018 therefore holds
+with every third track taken out. The routed DEF of run 028 therefore holds
 the M7 grid below.
 
 ::
@@ -345,7 +347,7 @@ In ``shift`` the clock gates are held open by their test enable, which is
 ``scan_en``, and ``test_mode`` takes each reset straight from its pin past the
 synchronizer, so the tester controls every flip-flop. The block holds 16
 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and all shifted by
-``scan_en``. The chains of run 018 are listed below.
+``scan_en``. The chains of run 028 are listed below.
 
 ========  ========  =================  ================================
 Chains    Clock     Flops each         Order
@@ -361,7 +363,7 @@ chains are stitched by location after the first global placement, so their
 order changes with every layout. The library's scan flip-flop has only an
 inverted output, so each flop passes QN to the next, the data inverts at every
 flop, and ``scan_out`` carries the inverse of the last flop. The scan shift
-simulation of the routed netlist passed on all 16 chains (run 018).
+simulation of the routed netlist passed on all 16 chains (run 028).
 
 ---------------------------
 11. Macros and their views
@@ -391,7 +393,7 @@ pins.
 
 ``make views`` builds the views below from the final routed database of the
 flow into ``build/views/``, and ``make views-check`` reads each one back
-(run 024). None of them is committed.
+(runs 024 and 028). None of them is committed.
 
 =========  ========================================================================
 View       Contents
@@ -412,12 +414,14 @@ SDC        constraints of the ``func`` and ``shift`` modes as written from a
            session at SS
 =========  ========================================================================
 
-The read-back found every pin of the LEF at the layout's pin and no block
-shape within a reserved M7 band, read all three Liberty models, found the
-GDS's outline equal to the LEF's, and timed the netlist with its SPEF and SDC
-to sign-off's setup at SS and hold at FF within 0.01 ps. Without the SDC's
-input driver, the models' worst hold is -1.59 ps at FF, from ``scan_in[6]`` to
-its chain's first flop, so the top level's drivers and wires must cover it.
+The read-back of run 028 found every pin of the LEF at the layout's pin and
+no block shape within a reserved M7 band, read all three Liberty models, found
+the GDS's outline equal to the LEF's, and timed the netlist with its SPEF and
+SDC to sign-off's setup at SS and hold at SS and FF within 0.01 ps, and setup
+at FF within 3 ps. Without the SDC's input driver, the models' worst hold was
+-1.59 ps at FF on the layout of run 024, from ``scan_in[6]`` to its chain's
+first flop, so the top level's drivers and wires must cover it; that figure
+was not measured again on run 028.
 
 ---------------------------------------
 13. Placement next to the flash channel
