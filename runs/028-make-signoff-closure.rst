@@ -107,7 +107,21 @@ OpenSTA reported them; the slacks above equal sign-off's all the same. The
 hold of the Liberty models without the SDC's input driver was measured on the
 layout of run 024 only (-1.59 ps at FF on ``scan_in[6]``), not again here.
 
-6. Release
+6. Further DRC draws
+====================
+
+The ``drc`` check was run twice more on the GDS of this run, with
+``--seed 2`` and ``--seed 3``, each on its own output folder, as the release
+asks, since one run checks 157 of the die's 784 windows of 10 um::
+
+    seed 2:  PASS  drc  3 of 3 items passed; 157 of 784 windows; 63896 markers in 11 rules that stock blocks break too
+    seed 3:  PASS  drc  3 of 3 items passed; 157 of 784 windows; 68864 markers in 11 rules that stock blocks break too
+
+Each draw took 41 minutes at six jobs. Which windows the three draws share
+was not read out, so the share of the die that they cover together, at most
+471 windows (60%), is not known.
+
+7. Release
 ==========
 
 Release 1.0 was not made. Its first bar, ``make signoff`` exiting 0 from a
