@@ -61,9 +61,9 @@ check-placed: $(LAYOUT_DONE)/place
 # the early sign-off follow each other on FLOW_CPUS. The placement and
 # floorplan checks take one thread each, and run after the equivalence check on
 # the core that the early sign-off leaves free. The checks of the sources start
-# at once on BENCH_CPUS, and the reset check and the scan shift follow them
+# at once on BENCH_CPUS, after the cases of the own checks' verdict, and the reset check and the scan shift follow them
 # there on SIM_CPUS.
-CI_STEPS       := generated bench reset-check place equivalence early check-placed check-floorplan scan-check
+CI_STEPS       := generated verdict-test bench reset-check place equivalence early check-placed check-floorplan scan-check
 
 .PHONY: ci ci-steps
 ci:
@@ -73,7 +73,7 @@ ci-steps: $(CI_STEPS)
 
 # order within each queue, in CI alone
 ifeq ($(MAKECMDGOALS),ci-steps)
-bench: | generated
+bench: | generated verdict-test
 reset-check: | bench
 scan-check: | reset-check $(LAYOUT_DONE)/place
 early check-placed: | equivalence
@@ -86,8 +86,12 @@ endif
 
 # The whole layout is rebuilt to GDS, the project's own checks run on it, and
 # the sign-off command judges it last. Every step runs whatever an earlier one
-# gave, and the target fails if any of them failed. SIGNOFF_ARGS=--record
-# writes the main figures into runs/signoff.csv, to be committed.
+# gave. The target fails if the sign-off command fails, or if an own check
+# fails other than under an 'own_' row of signoff/pending (scripts/own_verdict.py):
+# like the command's SIGNOFF OPEN, an own check whose every failure stands
+# under such a row is OPEN, and a row under which nothing fails is a failure.
+# SIGNOFF_ARGS=--record writes the main figures into runs/signoff.csv, to be
+# committed; SIGNOFF_ARGS=--release judges the release bars.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-overflow check-slack
@@ -96,19 +100,27 @@ SIGNOFF_LOGS   := $(BUILD)/signoff/logs
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish pictures
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; steps=; \
 	for step in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step CORRELATION_TABLE=$(SIGNOFF_LOGS)/slack_correlation.rst \
+	  $(MAKE) --no-print-directory $$step CORRELATION_TABLE=$(SIGNOFF_LOGS)/slack_correlation.rst \
 	      MARGIN_TABLE=$(SIGNOFF_LOGS)/stage_margins.rst > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
-	  then echo "$$step: pass"; else echo "$$step: FAIL (log $(SIGNOFF_LOGS)/$$step.log)"; status=1; fi; \
+	  steps="$$steps $$step=$$?"; \
 	done; \
-	if $(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final > $(SIGNOFF_LOGS)/scan-check.log 2>&1; \
-	then echo "scan-check: pass"; else echo "scan-check: FAIL (log $(SIGNOFF_LOGS)/scan-check.log)"; status=1; fi; \
+	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final > $(SIGNOFF_LOGS)/scan-check.log 2>&1; \
+	steps="$$steps scan-check=$$?"; \
+	python3 $(PROJECT)/scripts/own_verdict.py --pending $(PROJECT)/signoff/pending --logs $(SIGNOFF_LOGS) $$steps \
+	  > $(SIGNOFF_LOGS)/own_verdict.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/own_verdict.log; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 \
 	  || status=1; \
 	tail -60 $(SIGNOFF_LOGS)/signoff.log; \
 	git log -1 --format='commit %H' > $(SIGNOFF_LOGS)/commit.txt; cat $(SIGNOFF_LOGS)/commit.txt; \
 	exit $$status
+
+# the verdict of the own checks, tried on logs with known outcomes
+.PHONY: verdict-test
+verdict-test:
+	sh tests/verdict/run.sh
 
 # ------------------------------------------------------------------------------
 # Documents
@@ -129,9 +141,11 @@ cell-table:
 .PHONY: help
 help:
 	@echo "make ci          generated files, bench, coverage and mutants, flow to placement, equivalence, early sign-off,"
-	@echo "                 floorplan and placement checks, reset and scan shift simulations"
+	@echo "                 floorplan and placement checks, reset and scan shift simulations, verdict cases"
 	@echo "make bench       sign-off of lock, design, bench, coverage and mutants"
 	@echo "make signoff     layout to GDS from scratch, the project's checks and the full sign-off run"
+	@echo "                 (an own check is OPEN where each of its failures has an own_ row in signoff/pending)"
+	@echo "make verdict-test  cases of that verdict on short logs with known outcomes"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       early sign-off of constraints and taps on the placed DEF"
