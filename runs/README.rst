@@ -45,6 +45,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 026  skew: gate copies, hold       route        +45.2      0          +12.0     9         0      17,502
 027  floorplan stage margin        route        +64.2      0          -         10        0      -
 028  make signoff, clean clone     sign-off     +45.2      0          +12.0     9         0      17,502
+029  release, clean clone         sign-off     +45.2      0          +12.0     9         0      17,502
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -61,8 +62,8 @@ netlist timed again with its own SPEF and SDC. Run 025's sign-off had passed
 slack, IR drop, routing and every other check that had ended when it was
 recorded, with clocks and goals still running. Run 026 gives setup at SS and hold at
 FF of the func mode on OpenRCX extraction of its kept trial, timed with the
-sign-off SDC, and run 027 the setup of its trial in the flow, and run 028 rebuilt the layout of run 026's kept
-trial byte for byte from a clean checkout.
+sign-off SDC, and run 027 the setup of its trial in the flow, and runs 028 and 029 rebuilt the layout of run 026's kept
+trial byte for byte from a clean checkout, run 029 as the release run.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
@@ -82,4 +83,5 @@ Run  Commit       Build
 022  ``48e8b82``  clean checkout, ``make signoff`` with ``--record``
 025  ``7d7ec5c``  clean checkout, ``make signoff``
 028  ``fafac54``  clean checkout, ``make signoff`` with ``--record``
+029  ``fcea89d``  clean checkout, ``make signoff`` with ``--release``
 ===  ===========  ==================================================
