@@ -22,9 +22,11 @@ of the hand-off views written from it. Its floorplan, placement, pins and scan
 chains are byte for byte those of runs 018 and 025, and its clock tree and
 routing are new (run 026).
 
-Every figure in these notes names the run that gave it. Run 028 is the latest
-full sign-off (SIGNOFF PASS), and its routed DEF gives the pin and track
-positions.
+Every figure in these notes names the run that gave it. Run 028's routed DEF
+gives the pin and track positions. The release run 029 (commit ``fcea89d``,
+SIGNOFF PASS under the release bars) rebuilt the same layout, its DEF byte for
+byte, and its figures equal run 028's; the hand-off views of the release are
+those of run 029.
 
 -----------
 2. Pin map
@@ -393,7 +395,7 @@ pins.
 
 ``make views`` builds the views below from the final routed database of the
 flow into ``build/views/``, and ``make views-check`` reads each one back
-(runs 024 and 028). None of them is committed.
+(runs 024, 028 and 029). None of them is committed.
 
 =========  ========================================================================
 View       Contents
@@ -414,14 +416,18 @@ SDC        constraints of the ``func`` and ``shift`` modes as written from a
            session at SS
 =========  ========================================================================
 
-The read-back of run 028 found every pin of the LEF at the layout's pin and
-no block shape within a reserved M7 band, read all three Liberty models, found
-the GDS's outline equal to the LEF's, and timed the netlist with its SPEF and
-SDC to sign-off's setup at SS and hold at SS and FF within 0.01 ps, and setup
-at FF within 3 ps. Without the SDC's input driver, the models' worst hold was
--1.59 ps at FF on the layout of run 024, from ``scan_in[6]`` to its chain's
-first flop, so the top level's drivers and wires must cover it; that figure
-was not measured again on run 028.
+The read-back of runs 028 and 029 found every pin of the LEF at the layout's
+pin and no block shape within a reserved M7 band, read all three Liberty
+models, found the GDS's outline equal to the LEF's, and timed the netlist with
+its SPEF and SDC to sign-off's setup at SS and hold at SS and FF within
+0.01 ps, and setup at FF within 3 ps. Each Liberty model is written in a
+session of its own corner: the clock-to-output tables of run 029 run from
+184.0 to 1000.7 ps at SS and from 95.5 to 740.3 ps at FF. Without the SDC's
+input driver, the models' worst hold in run 029 was +15.04 ps at SS, +8.66 ps
+at TT and +3.49 ps at FF (run 024 had -1.59 ps at FF, on an earlier layout);
+the top level's drivers and wires add to these. The 741 drivers that OpenSTA
+reports without parasitics are the inverted carry outputs of full adders,
+which drive no pin and so have no wire (run 029).
 
 ---------------------------------------
 13. Placement next to the flash channel
