@@ -103,7 +103,7 @@ parasitics of each corner. Every view was read back and passed::
 Each Liberty model was written in a session of its own corner, and their
 clock-to-output tables differ as the corners should: over all rising-edge
 arcs the values run from 184.0 to 1000.7 ps at SS, 127.4 to 831.3 ps at TT and
-95.5 to 740.3 ps at FF (read from the three files in this session). The
+95.5 to 740.3 ps at FF (read from the three files after the run). The
 sessions that wrote the models, timed with the SDC less its input driver,
 gave a worst hold of +15.04 ps at SS, +8.66 ps at TT and +3.49 ps at FF, so
 the models' hold is now met at every corner without the driver (run 024 had
