@@ -61,6 +61,9 @@ for net in block.getNets():
         continue
     rows.append([lengths[layer] for layer in layers] + [vias, ohms, farads])
 
+# FIT_ROWS names a file that keeps the rows, for scripts/fit_spread.py
+if os.environ.get("FIT_ROWS"):
+    numpy.save(os.environ["FIT_ROWS"], numpy.array(rows))
 if len(rows) < 1000:
     sys.exit(f"FAIL only {len(rows)} routed and extracted nets in {os.environ['CHECK_DEF']}")
 data = numpy.array(rows)
