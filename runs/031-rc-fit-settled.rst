@@ -152,8 +152,9 @@ thirteen-level tree that missed at every corner. G kept D's tree and sized
 the twelve moved leaves on the placement's estimate (five changed cell); no
 SRAM pin was then among the twelve latest at SS, and the latest was again
 ``beat_table[1]``, 3.4 ps after the next pin. G's global-route loss rose to
-44.8 ps at the 95th percentile, against D's -4.1 ps; its cause was not
-traced.
+44.8 ps at the 95th percentile, against D's -4.1 ps: 85 of its 100 largest
+losses were encoder codeword-output registers, and the largest, 49 to 114 ps,
+encoder accumulator registers. The cause was not traced further.
 
 **Correlation in E.** 266 of the 275 ends outside the window were
 output-ring registers, whose global-route estimate lay about 60 ps above
