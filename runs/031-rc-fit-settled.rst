@@ -154,14 +154,21 @@ SRAM pin was then among the twelve latest at SS, and the latest was again
 ``beat_table[1]``, 3.4 ps after the next pin. G's global-route loss rose to
 44.8 ps at the 95th percentile, against D's -4.1 ps: 85 of its 100 largest
 losses were encoder codeword-output registers, and the largest, 49 to 114 ps,
-encoder accumulator registers. The cause was not traced further.
+encoder accumulator registers. The path read to the largest starts at the
+``enc_data[62]`` port; its two buffers were BUFx2 in the global-route
+database and hold cells (HB1xp67 and HB2xp67, 206 and 149 ps) on the final
+layout, so here too the hold repair on the routed layout padded a port path.
+A port's budget counts from the clock arrival of a reference register that
+the SDC picks at the mean arrival, so how much hold padding a port path needs
+moves with each tree; re-reading the SDC on the extraction moved that path's
+slack by under 1.5 ps in G and in the release layout.
 
 **Correlation in E.** 266 of the 275 ends outside the window were
 output-ring registers, whose global-route estimate lay about 60 ps above
 extraction. The one path read to them starts at the ``dec_ready`` port,
-whose budget counts from the clock arrival of a reference register that the
-SDC chooses at the mean arrival when it is read. Why E's estimate and
-extraction differ there by 60 ps was not traced; F, with the same SRAM
+and on the final layout it runs through two hold cells (HB1xp67) that the
+global-route database does not hold: the hold repair on the routed layout
+padded the port path after the estimate was made. F, with the same SRAM
 buffers, had 99.8% of the ends within the window.
 
 **Tree settings.** On the placed databases of A and C, the tree builder's
@@ -199,8 +206,8 @@ found, the SRAM leaves are handled by moving and sizing them after the tree
 lone register far from its gate copy (E, G) and the global-route estimate of
 some paths (E, G) remain. The next step is a short branch for such registers
 that does not deepen the tree, or a skew repair of the routed tree on the
-project's own measure, with the cause of the global-route losses of E and G
-traced first.
+project's own measure, with the hold padding of port paths after routing
+(E, G) foreseen before global routing or kept within its margin.
 
 6. Files
 ========
