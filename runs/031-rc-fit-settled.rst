@@ -121,9 +121,9 @@ routing left no violation in any trial.
 SRAM pin a leaf of its own and balances it at SS, but placed eleven of those
 leaves 12 to 38 um from their pins: the wire into the 25 fF pin took 6 to
 14 ps at every corner, while the cells above it are about a third faster at
-FF. The
-check-state SRAMs of column C have their clock pin on the west edge, beside
-the blocked strip of column B, so no free place lies within 35 um of it.
+FF. The check-state SRAMs of column C have their clock pin on the west edge,
+beside the blocked strip of column B, so no free place lies within 35 um of
+it.
 Moving the other twelve leaves beside their pins after the tree (B) brought
 FF to 39.5 ps on A's tree.
 
@@ -135,21 +135,21 @@ runs 028 and 030 were 56.7 and 83.2 ps. The largest losses were lane
 By the rule of the technology set-up the margin must then rise. At 85 and 50
 ps (C) and at 70 ps (D) the placement moved, and the new trees missed skew.
 
-**Skew at SS (C to F).** Each new tree set its latest pin through one
+**Skew at SS (C to G).** Each new tree set its latest pin through one
 structure. In C the builder made an eleven-level tree, 70 ps slower than A's
 on a placement that differs only in its repair. In D the pin of the first
 v2c SRAM, whose leaf had been moved from 15.8 to 6.1 um of it after the
 tree, came 6 ps after every register (319.4 ps); that leaf's parent reaches
 it over about 98 um of wire and drives three other SRAM leaves as far apart.
 Its arrival before the move was not measured, but a leaf moved after the
-tree is no longer where the builder balanced it. E placed a buffer beside each
-SRAM pin before the tree, so that the builder balanced them; its latest pin
-was then one register, ``u_llr_map.beat_table[1]``, 94 um east of the copy of
-the soft-input clock gate that drives it, alone on a BUFx4 leaf and 4.2 ps
-after the next pin. F gave such
-far loads gate copies of their own (7 copies), and the builder made a
-thirteen-level tree that missed at every corner. G kept D's tree and sized
-the twelve moved leaves on the placement's estimate (five changed cell); no
+tree is no longer where the builder balanced it. E placed a buffer beside
+each SRAM pin before the tree, so that the builder balanced them; its latest
+pin was then one register, ``u_llr_map.beat_table[1]``, 94 um east of the
+copy of the soft-input clock gate that drives it, alone on a BUFx4 leaf and
+4.2 ps after the next pin. F gave such far loads gate copies of their own (7
+copies), and the builder made a thirteen-level tree that missed at every
+corner. G kept D's tree and sized
+the twelve moved leaves on the placement's estimate (five changed their cell); no
 SRAM pin was then among the twelve latest at SS, and the latest was again
 ``beat_table[1]``, 3.4 ps after the next pin. G's global-route loss rose to
 44.8 ps at the 95th percentile, against D's -4.1 ps: 85 of its 100 largest
@@ -222,6 +222,7 @@ project's own measure, with the hold padding of port paths after routing
   ``flow/macro_leaves.tcl`` (E, F).
 * ``clone_gates_far_loads.patch`` (F).
 * ``after_tree_sized_hook.patch`` with ``macro_leaves_after_tree_sized.tcl``,
-  copied to ``flow/macro_leaves.tcl`` (G), from D's placed database.
+  copied to ``flow/macro_leaves.tcl`` (G), on a copy of D's build; its
+  tree builder reported D's tree again, figure for figure.
 
-The margins of C and D are the ``stage_margins`` list of ``tech/setup.tcl``.
+The margins of C to G are the ``stage_margins`` list of ``tech/setup.tcl``.
