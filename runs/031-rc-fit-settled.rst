@@ -1,5 +1,5 @@
 ====================================================================
-031 Layer RC fit settled; the clock tree built on it, seven trials
+031 Layer RC fit settled; the clock tree built on it, eight trials
 ====================================================================
 
 1. Cause
@@ -89,26 +89,27 @@ F      E, and clock gate copies for loads far from their region
 G      D, and each moved leaf sized, once the clocks are propagated on
        the placement's estimate, so that its SRAM pin arrives nearest
        the registers' mean at SS (``macro_leaves_after_tree_sized.tcl``)
+H      G, and F's clock gate copies for far loads
 =====  ===============================================================
 
-=============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ======
-Figure                         A            B            C            D            E            F            G            Target
-=============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ======
-tree builder's latency, ps     276.8-291.9  276.8-291.9  347.1-362.1  292.9-309.4  293.2-306.1  315.4-331.0  292.9-309.4  \-
-tree levels                    10           10           11           9            9            13           9            \-
-skew of clk, SS, ps            34.5         34.2         42.1         43.9         40.6         45.3         41.9         40
-skew of clk, TT, ps            37.1         35.4         \-           \-           35.8         42.4         36.1         40
-skew of clk, FF, ps            41.5         39.5         \-           \-           37.9         45.5         39.0         40
-insertion, SS, ps              296.8        294.4        380.9        319.4        318.9        345.1        315.9        350
-ends within 50 ps (grt)        100.0%       99.9%        \-           98.8%        72.5%        99.8%        99.4%        95%
-placement 95% loss, ps         67.6         65.7         \-           52.2         57.3         60.8         54.7         margin
-placement margin, ps           60           60           85           70           70           70           70           \-
-clock tree 95% loss, ps        38.2         36.6         \-           16.9         26.5         24.2         20.7         40
-global route 95% loss, ps      21.8         3.3          \-           -4.1         56.2         26.1         44.8         25
-floorplan 95% loss, ps         274.9        274.5        \-           205.8        240.7        251.7        218.4        100
-worst extracted setup, SS, ps  +54.8        +52.1        \-           +49.3        +45.5        +67.0        +47.3        0
-global-route overflow          12           7            13           17           10           10           11           0
-=============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ======
+=============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ======
+Figure                         A            B            C            D            E            F            G            H            Target
+=============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ======
+tree builder's latency, ps     276.8-291.9  276.8-291.9  347.1-362.1  292.9-309.4  293.2-306.1  315.4-331.0  292.9-309.4  276.8-291.9  \-
+tree levels                    10           10           11           9            9            13           9            9            \-
+skew of clk, SS, ps            34.5         34.2         42.1         43.9         40.6         45.3         41.9         42.7         40
+skew of clk, TT, ps            37.1         35.4         \-           \-           35.8         42.4         36.1         33.7         40
+skew of clk, FF, ps            41.5         39.5         \-           \-           37.9         45.5         39.0         34.6         40
+insertion, SS, ps              296.8        294.4        380.9        319.4        318.9        345.1        315.9        303.6        350
+ends within 50 ps (grt)        100.0%       99.9%        \-           98.8%        72.5%        99.8%        99.4%        100.0%       95%
+placement 95% loss, ps         67.6         65.7         \-           52.2         57.3         60.8         54.7         84.6         margin
+placement margin, ps           60           60           85           70           70           70           70           70           \-
+clock tree 95% loss, ps        38.2         36.6         \-           16.9         26.5         24.2         20.7         40.3         40
+global route 95% loss, ps      21.8         3.3          \-           -4.1         56.2         26.1         44.8         43.3         25
+floorplan 95% loss, ps         274.9        274.5        \-           205.8        240.7        251.7        218.4        288.1        100
+worst extracted setup, SS, ps  +54.8        +52.1        \-           +49.3        +45.5        +67.0        +47.3        +68.0        0
+global-route overflow          12           7            13           17           10           10           11           17           0
+=============================  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ======
 
 A dash marks a check that was stopped once the trial had failed. Detailed
 routing left no violation in any trial.
@@ -135,7 +136,7 @@ runs 028 and 030 were 56.7 and 83.2 ps. The largest losses were lane
 By the rule of the technology set-up the margin must then rise. At 85 and 50
 ps (C) and at 70 ps (D) the placement moved, and the new trees missed skew.
 
-**Skew at SS (C to G).** Each new tree set its latest pin through one
+**Skew at SS (C to H).** Each new tree set its latest pin through one
 structure. In C the builder made an eleven-level tree, 70 ps slower than A's
 on a placement that differs only in its repair. In D the pin of the first
 v2c SRAM, whose leaf had been moved from 15.8 to 6.1 um of it after the
@@ -151,7 +152,14 @@ copies), and the builder made a thirteen-level tree that missed at every
 corner. G kept D's tree and sized
 the twelve moved leaves on the placement's estimate (five changed their cell); no
 SRAM pin was then among the twelve latest at SS, and the latest was again
-``beat_table[1]``, 3.4 ps after the next pin. G's global-route loss rose to
+``beat_table[1]``, 3.4 ps after the next pin. H added F's gate copies
+for far loads to G (61 copies, 7 of them for far loads); its tree had nine
+levels and met skew at TT and FF (33.7 and 34.6 ps), with the SRAM pins at
+283.4 to 295.1 ps at SS, inside the registers' range, but at SS the
+check-state write-data registers of word 1 arrived 5 ps after the 99.9th
+percentile (303.6 ps) and the generator-data registers of the register file
+came earliest (260.9 ps), and the placement, clock tree and global-route
+losses all rose over their margins. G's global-route loss rose to
 44.8 ps at the 95th percentile, against D's -4.1 ps: 85 of its 100 largest
 losses were encoder codeword-output registers, and the largest, 49 to 114 ps,
 encoder accumulator registers. The path read to the largest starts at the
@@ -195,14 +203,14 @@ first round raised its skew of ``clk`` from 40.5 to 50.4 ps and was undone.
 5. Decision
 ===========
 
-The fit has settled (section 2), but none of the seven layouts built with it
+The fit has settled (section 2), but none of the eight layouts built with it
 meets every target that the release layout of run 029 meets, so the
 committed fit stays that of run 013 and the flow stays as released. The
 layouts differ from each other by more than any one change explains: the
 trees' latency spans 277 to 362 ps and their skew at SS 34.2 to 45.3 ps
 between trials whose inputs differ by a margin or a hook. Of the structures
 found, the SRAM leaves are handled by moving and sizing them after the tree
-(B, G): in G no SRAM pin was among the twelve latest at SS; a
+(B, G, H): in G and H no SRAM pin was among the latest at SS; a
 lone register far from its gate copy (E, G) and the global-route estimate of
 some paths (E, G) remain. The next step is a short branch for such registers
 that does not deepen the tree, or a skew repair of the routed tree on the
@@ -220,9 +228,9 @@ project's own measure, with the hold padding of port paths after routing
   ``flow/macro_leaves.tcl`` (B, C, D).
 * ``before_tree_hook.patch`` with ``macro_leaves_before_tree.tcl``, copied to
   ``flow/macro_leaves.tcl`` (E, F).
-* ``clone_gates_far_loads.patch`` (F).
+* ``clone_gates_far_loads.patch`` (F, H).
 * ``after_tree_sized_hook.patch`` with ``macro_leaves_after_tree_sized.tcl``,
-  copied to ``flow/macro_leaves.tcl`` (G), on a copy of D's build; its
+  copied to ``flow/macro_leaves.tcl`` (G, H), on a copy of D's build; G's
   tree builder reported D's tree again, figure for figure.
 
 The margins of C to G are the ``stage_margins`` list of ``tech/setup.tcl``.
