@@ -27,7 +27,7 @@ set clock_inverters {INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 # setup margin in ps that each pre-route stage keeps above zero slack
 set stage_margins {
     floorplan   100
-    place        60
+    place        70
     cts          40
     grt          25
 }
