@@ -17,6 +17,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export CLONE_SPAN             = 90
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
+# After the tree, the leaf of each SRAM clock pin moves beside the pin where a
+# free place lies within this many um of it (flow/macro_leaves.tcl).
+export MACRO_LEAF_REACH       = 10
+export MACRO_LEAF_CELLS       = $(filter BUF%,$(TECH_CLOCK_CELLS))
+
 # repair runs in POST_CTS_TCL, once the SDC has been read against the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC              = $(PROJECT)/constraints/ldpc_codec.sdc

@@ -4,6 +4,9 @@
 
 source $::env(TECH_MARGINS)
 
+# each SRAM clock pin's leaf beside the pin, before repair and legalization
+source [file join [file dirname [info script]] macro_leaves.tcl]
+
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
@@ -17,6 +20,9 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the moved SRAM leaves sized against the registers' arrival
+macro_leaf_size
 
 report_clock_skew -setup > [file join $::env(REPORTS_DIR) 4_cts_skew_before.rpt]
 
