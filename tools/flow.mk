@@ -135,9 +135,10 @@ STAMP_FILES_floorplan = $(PROJECT)/flow/config.mk $(PROJECT)/flow/plan.tcl $(PRO
 	$(TECH_LAYER_RC) $(TECH_MARGINS) $(TECH_RESERVE)
 STAMP_FILES_place = $(PROJECT)/flow/scan_stitch.tcl $(PROJECT)/flow/place_repair.tcl $(PROJECT)/flow/report_place.tcl
 STAMP_FILES_cts   = $(PROJECT)/flow/cts.mk $(PROJECT)/flow/pre_cts.tcl $(PROJECT)/flow/clone_gates.tcl \
-	$(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/cts_estimates.tcl
+	$(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/macro_leaves.tcl \
+	$(PROJECT)/tools/cts_estimates.tcl
 STAMP_FILES_grt   = $(PROJECT)/flow/route.mk $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/report_global_route.tcl
-STAMP_FILES_route = $(PROJECT)/flow/finish.mk $(PROJECT)/tools/routed_repair.tcl
+STAMP_FILES_route = $(PROJECT)/flow/finish.mk $(PROJECT)/tools/routed_repair.tcl $(PROJECT)/tools/routed_leaves.tcl
 STAMP_FILES_finish = $(PROJECT)/flow/finish.mk
 
 # each stage starts afresh when its own inputs or an earlier stage changed
