@@ -48,6 +48,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 029  release, clean clone          sign-off     +45.2      0          +12.0     9         0      17,502
 030  layer RC refit                route        +41.8      0          +10.1     6         0      -
 031  layer RC settled, tree        route        +54.8      0          -         12        0      -
+032  closure with the fit         route        +45.2      0          -         11        0      -
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -68,11 +69,13 @@ sign-off SDC, and run 027 the setup of its trial in the flow, and runs 028 and 0
 trial byte for byte from a clean checkout, run 029 as the release run. Run 030 gives
 the flow's estimate at global route of its trial, and run 031 the worst
 extracted setup slack at SS of its first trial, from ``check-slack``; its
-record gives all six trials.
+record gives all eight trials. Run 032 gives the same figure for its kept
+trial M, whose final DEF the committed flow rebuilt byte for byte from an
+empty build folder.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
-describes, runs 026 and 027 on one of commit ``eeac712``, run 030 on one of ``a63a73c`` and run 031 on one of ``fa1366e``, and each change that
+describes, runs 026 and 027 on one of commit ``eeac712``, run 030 on one of ``a63a73c``, runs 031 and 032 on one of ``fa1366e``, and each change that
 was kept was committed after its run.
 
 ===  ===========  ==================================================
