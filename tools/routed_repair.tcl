@@ -18,3 +18,11 @@ repair_routed_timing -hold_margin 10 \
 
 # then the latest clock leaves, on the same extraction rules
 source [file join [file dirname [info script]] routed_leaves.tcl]
+
+# A gate copy that a mend adds keeps its original's enable and test-enable
+# nets, whose wires then reach it up to 90 um away: the test-enable wire of
+# one such copy broke the slew limit at sign-off (349.6 ps against 320 at SS,
+# run 034), after the repair above had run. So slew, capacitance and hold are
+# repaired once more on the mended layout.
+repair_routed_timing -hold_margin 10 \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
