@@ -91,7 +91,9 @@ endif
 # like the command's SIGNOFF OPEN, an own check whose every failure stands
 # under such a row is OPEN, and a row under which nothing fails is a failure.
 # SIGNOFF_ARGS=--record writes the main figures into runs/signoff.csv, to be
-# committed; SIGNOFF_ARGS=--release judges the release bars.
+# committed; SIGNOFF_ARGS=--release judges the release bars. The sign-off
+# command refuses the two together (run 033): record first, commit the
+# record, then make the release run from that commit.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-overflow check-slack
