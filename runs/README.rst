@@ -48,7 +48,10 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 029  release, clean clone          sign-off     +45.2      0          +12.0     9         0      17,502
 030  layer RC refit                route        +41.8      0          +10.1     6         0      -
 031  layer RC settled, tree        route        +54.8      0          -         12        0      -
-032  closure with the fit         route        +45.2      0          -         11        0      -
+032  closure with the fit          route        +45.2      0          -         11        0      -
+033  make signoff, cut off         own checks   -          -          -         11        0      -
+034  make signoff, IR and slew     sign-off     +44.5      0          +10.7     11        0      17,662
+035  make signoff, recorded        sign-off     +62.8      0          +8.1      11        0      17,787
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -71,11 +74,14 @@ the flow's estimate at global route of its trial, and run 031 the worst
 extracted setup slack at SS of its first trial, from ``check-slack``; its
 record gives all eight trials. Run 032 gives the same figure for its kept
 trial M, whose final DEF the committed flow rebuilt byte for byte from an
-empty build folder.
+empty build folder. Run 033 gives only its own checks' overflow, since its
+sign-off was refused and then cut off. Runs 034 and 035 give sign-off's
+setup at SS and hold at FF; run 034 failed sign-off on IR drop and one
+slew, and run 035 rebuilt its trial B byte for byte and passed.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
-describes, runs 026 and 027 on one of commit ``eeac712``, run 030 on one of ``a63a73c``, runs 031 and 032 on one of ``fa1366e``, and each change that
+describes, runs 026 and 027 on one of commit ``eeac712``, run 030 on one of ``a63a73c``, runs 031 and 032 on one of ``fa1366e``, the trials of run 034 on copies of its clean checkout, and each change that
 was kept was committed after its run.
 
 ===  ===========  ==================================================
@@ -92,4 +98,7 @@ Run  Commit       Build
 025  ``7d7ec5c``  clean checkout, ``make signoff``
 028  ``fafac54``  clean checkout, ``make signoff`` with ``--record``
 029  ``fcea89d``  clean checkout, ``make signoff`` with ``--release``
+033  ``b463e3c``  clean checkout, ``make signoff``; sign-off by hand, cut off
+034  ``fc9cffe``  clean checkout, ``make signoff`` with ``--record``
+035  ``3039074``  clean checkout, ``make signoff`` with ``--record``
 ===  ===========  ==================================================
