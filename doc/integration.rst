@@ -13,20 +13,20 @@ LDPC Codec Integration Notes
 
 The controller carries eight copies of ``ldpc_codec``, one for each pair of its
 sixteen flash channels. Each copy is a flat hard block of 279.936 x 279.840 um
-(run 028) with 14 SRAM macros inside. Its south edge faces the buffers of its
+(run 035) with 14 SRAM macros inside. Its south edge faces the buffers of its
 channel pair, its north edge the host-side data path, its east edge the APB
 interconnect and its west edge the clock, reset and test signals. Ports and
 registers are specified in the LDPC Codec Interface, and the block in the LDPC
-Codec Block Specification. The layout figures below are those of run 028 and
-of the hand-off views written from it. Its floorplan, placement, pins and scan
-chains are byte for byte those of runs 018 and 025, and its clock tree and
-routing are new (run 026).
+Codec Block Specification. The layout figures below are those of run 035, of
+commit ``3039074``, and of the hand-off views written from it. Its outline and
+macros are those of release 1.0 (runs 028 and 029); its supply straps at the
+rows' ends, placement, pins, scan chains, clock tree and routing are new,
+built with the layer RC fitted to the frozen block, the clock mends of run 032
+and the grid of run 034. Release 1.0 remains the release; this layout has
+not been released.
 
-Every figure in these notes names the run that gave it. Run 028's routed DEF
-gives the pin and track positions. The release run 029 (commit ``fcea89d``,
-SIGNOFF PASS under the release bars) rebuilt the same layout, its DEF byte for
-byte, and its figures equal run 028's; the hand-off views of the release are
-those of run 029.
+Every figure in these notes names the run that gave it. Run 035's routed DEF
+gives the pin and track positions.
 
 -----------
 2. Pin map
@@ -40,12 +40,12 @@ near the logic that it serves. Both spans are given below, as distances from
 the block origin at the south-west corner.
 
 =====  ===========================================  ====  =====  ==================  ==================
-Edge   Ports                                        Pins  Layer  Allowed span (um)   Used in run 028
+Edge   Ports                                        Pins  Layer  Allowed span (um)   Used in run 035
 =====  ===========================================  ====  =====  ==================  ==================
-South  ``soft_*`` (soft input)                      399   M5     x 36.160-127.795    x 58.188-127.788
-South  ``cw_*`` (codeword output)                   132   M5     x 205.795-260.776   x 224.556-260.748
-North  ``dec_*`` (decoded output)                   147   M5     x 36.160-127.795    x 45.612-73.068
-North  ``enc_*`` (encoder input)                    133   M5     x 205.795-260.776   x 224.076-260.748
+South  ``soft_*`` (soft input)                      399   M5     x 36.160-127.795    x 75.180-127.788
+South  ``cw_*`` (codeword output)                   132   M5     x 205.795-260.776   x 227.916-260.748
+North  ``dec_*`` (decoded output)                   147   M5     x 36.160-127.795    x 46.764-98.316
+North  ``enc_*`` (encoder input)                    133   M5     x 205.795-260.776   x 213.516-260.748
 East   ``apb_*``, ``pclk``, ``presetn``             83    M4     y 153.912-279.840   y 153.996-161.868
 West   ``clk``                                      1     M4     y 137.122-142.718   y 142.668
 West   ``rst_n``, ``scan_en``, ``test_mode``,       35    M4     y 251.856-279.840   y 251.916-278.988
@@ -55,8 +55,8 @@ West   ``rst_n``, ``scan_en``, ``test_mode``,       35    M4     y 251.856-279.8
 The spans of the south and north pins are those of the lane column (L) and
 the encoder column (E) of the floorplan (LDPC Codec Block Specification,
 section 11.2). The LEF view gives the position of every pin, and the table
-follows the placement of run 028. A new layout can move pins within their
-allowed spans.
+follows the placement of run 035, whose pins lie as in run 033, which moved
+883 of the 932 pins of run 028 within their spans. A new layout can move pins within their allowed spans.
 
 ------------------
 3. Port budgets
@@ -104,22 +104,24 @@ The block builds one tree for each clock from a fixed set of SLVT clock
 buffers and inverters. The ``clk`` tree starts at the pin in the middle of the
 west edge and reaches the SRAM clock pins on the same tree as the registers.
 Clock gates whose registers lie far apart are copied for each region of them
-before the tree is built, so the netlist holds 50 copies of 24 of the RTL's
+before the tree is built, so the netlist holds 55 copies of 22 of the RTL's
 clock gates, each on the same clock, enable and test inputs as its original.
+On the routed layout one leaf far off its registers' centre is split (run
+035).
 Its targets at SS are 40 ps of skew and 350 ps of insertion delay. The
 figures are given below, the first two from the project's check on OpenRCX
-extraction and the others from sign-off, all of run 028.
+extraction and the others from sign-off, all of run 035.
 
 =====================================  ==============  =========  ===========
 Figure                                 Measured        Target     Result
 =====================================  ==============  =========  ===========
-``clk`` skew at SS                     39.6 ps         40 ps      met
-``clk`` insertion delay at SS          307.8 ps        350 ps     met
-sign-off's port skew of ``clk``, SS    16.8 ps         50 ps      met
-clock slew at TT                       51.3 ps         60 ps      met
-setup slack, ``func``, SS              +45.2 ps        0          met
-hold slack, ``func``, FF               +12.0 ps        0          met
-setup slack, ``shift``, SS             +200.4 ps       0          met
+``clk`` skew at SS                     39.3 ps         40 ps      met
+``clk`` insertion delay at SS          349.2 ps        350 ps     met
+sign-off's port skew of ``clk``, SS    11.6 ps         50 ps      met
+clock slew at TT                       39.0 ps         60 ps      met
+setup slack, ``func``, SS              +62.8 ps        0          met
+hold slack, ``func``, FF               +8.1 ps         0          met
+setup slack, ``shift``, SS             +276.4 ps       0          met
 =====================================  ==============  =========  ===========
 
 The top level balances its clock to the block against the
@@ -253,8 +255,8 @@ the memory cannot be read back over APB.
 
 The block has two supplies, VDD and VSS, with its mesh on M8 and M9. The
 supply pins are the block's M9 straps, 1.6 um wide and running the height of
-the core. The mesh of run 028 is given below, with positions from the block
-origin.
+the core. The mesh of run 035, the same as that of run 028, is given below,
+with positions from the block origin.
 
 =====  ==========  ==========  =======  ====================  ====================
 Layer  Direction   Width (um)  Straps   VDD at (um)           VSS at (um)
@@ -264,25 +266,29 @@ M8     horizontal  1.6         14 + 14  y = 17.16 + 20 k      y = 7.16 + 20 k
 =====  ==========  ==========  =======  ====================  ====================
 
 Here k runs from 0 to 13. Below the mesh the grid has pairs of 0.12 um M5
-straps, the M1 and M2 cell rails and a grid over each SRAM that reaches its M4
+straps every 10.75 um, seven more M5 straps where rows end at a macro (run
+035; LDPC Codec Block Specification, section 12), the M1 and M2 cell rails and a grid over each SRAM that reaches its M4
 supply pins. The top level's grid connects to every M9 strap, and the top level
 runs no M8 or M9 of its own over the block elsewhere.
 
 Static IR drop inside the block is limited to 3% of the supply on each rail,
 measured by sign-off from the block's supply pins at the workload's power.
-The drop of run 028 is given below.
+The drop of run 035 is given below.
 
 =====  ======  =======  =========
-Rail   Limit   Run 028  Left
+Rail   Limit   Run 035  Left
 =====  ======  =======  =========
-VDD    3%      2.23%    0.77%
-VSS    3%      2.84%    0.16%
+VDD    3%      2.44%    0.56%
+VSS    3%      2.79%    0.21%
 =====  ======  =======  =========
+
+The worst points of both rails lie on the rows just east of column A (VSS at
+x = 37.7 um, VDD at x = 43.4 um).
 
 The top level's drop to the block's supply pins adds to these figures. The 3%
 is therefore the block's share of the chip's budget, and the chip must hold
-the block's drop plus the top level's own. Sign-off gave 121.7 mW at TT on the
-sustained workload run (run 028). Its limits take the SRAMs at the powers
+the block's drop plus the top level's own. Sign-off gave 122.4 mW at TT on the
+sustained workload run (run 035). Its limits take the SRAMs at the powers
 listed below.
 
 ==================  =====  =========  ==========
@@ -301,7 +307,7 @@ Total               14                32.5
 M7 is vertical, with a pitch of 64 nm, wires of 32 nm and a spacing of 32 nm.
 One track in three across the whole block is left to the top level's routes
 over the block. The block's own M7 grid is the kit's, starting at x = 16 nm,
-with every third track taken out. The routed DEF of run 028 therefore holds
+with every third track taken out. The routed DEF of run 035 therefore holds
 the M7 grid below.
 
 ::
@@ -349,7 +355,7 @@ In ``shift`` the clock gates are held open by their test enable, which is
 ``scan_en``, and ``test_mode`` takes each reset straight from its pin past the
 synchronizer, so the tester controls every flip-flop. The block holds 16
 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and all shifted by
-``scan_en``. The chains of run 028 are listed below.
+``scan_en``. The chains of run 035 are listed below.
 
 ========  ========  =================  ================================
 Chains    Clock     Flops each         Order
@@ -365,7 +371,7 @@ chains are stitched by location after the first global placement, so their
 order changes with every layout. The library's scan flip-flop has only an
 inverted output, so each flop passes QN to the next, the data inverts at every
 flop, and ``scan_out`` carries the inverse of the last flop. The scan shift
-simulation of the routed netlist passed on all 16 chains (run 028).
+simulation of the routed netlist passed on all 16 chains (run 035).
 
 ---------------------------
 11. Macros and their views
@@ -395,7 +401,7 @@ pins.
 
 ``make views`` builds the views below from the final routed database of the
 flow into ``build/views/``, and ``make views-check`` reads each one back
-(runs 024, 028 and 029). None of them is committed.
+(runs 024, 028, 029 and 035). None of them is committed.
 
 =========  ========================================================================
 View       Contents
@@ -416,18 +422,23 @@ SDC        constraints of the ``func`` and ``shift`` modes as written from a
            session at SS
 =========  ========================================================================
 
-The read-back of runs 028 and 029 found every pin of the LEF at the layout's
-pin and no block shape within a reserved M7 band, read all three Liberty
-models, found the GDS's outline equal to the LEF's, and timed the netlist with
-its SPEF and SDC to sign-off's setup at SS and hold at SS and FF within
-0.01 ps, and setup at FF within 3 ps. Each Liberty model is written in a
-session of its own corner: the clock-to-output tables of run 029 run from
-184.0 to 1000.7 ps at SS and from 95.5 to 740.3 ps at FF. Without the SDC's
-input driver, the models' worst hold in run 029 was +15.04 ps at SS, +8.66 ps
-at TT and +3.49 ps at FF (run 024 had -1.59 ps at FF, on an earlier layout);
-the top level's drivers and wires add to these. The 741 drivers that OpenSTA
-reports without parasitics are the inverted carry outputs of full adders,
-which drive no pin and so have no wire (run 029).
+The read-back of run 035 found every pin of the LEF at the layout's pin and no
+block shape within a reserved M7 band, read all three Liberty models (930
+pins, 597 setup and 595 hold arcs each), found the GDS's outline equal to the
+LEF's, and timed the netlist with its SPEF and SDC to sign-off's setup at SS
+and hold at SS and FF within 0.01 ps. Setup at FF read 250.43 ps against
+sign-off's 256.49 ps, 6.06 ps apart where the check allows 5, so
+``views-check`` fails on that line. The path is the input ``dec_ready`` into
+the decoder's output port registers, an input-port path, whose budget the
+SDC view carries as evaluated against the tree at SS. That is the likely
+cause, since this layout's tree is longer (349.2 ps at SS) and run 029's
+read-back came within 3 ps, but it was not traced further. Each Liberty model is written in a session of its own
+corner. Without the SDC's input driver, the models' worst hold in run 035 was
++25.53 ps at SS, +13.99 ps at TT and +4.42 ps at FF (run 029: +15.04, +8.66
+and +3.49 ps); the top level's drivers and wires add to these. OpenSTA
+reports 721 drivers without parasitics in run 035; the 741 of run 029 were
+the inverted carry outputs of full adders, which drive no pin and so have no
+wire, and those of run 035 were not sorted.
 
 ---------------------------------------
 13. Placement next to the flash channel

@@ -309,9 +309,16 @@ The large shares have these causes:
 * The layout's timing and slew repair adds 9,358 buffers (8.7%), and the ports
   take 626 more. A third of the added buffers are on the nets of the lanes.
 
-The routed block of run 028 holds 125,351 cells (section 15.2), because the
-clock tree and the hold repairs come after placement and add 1,244 clock
-buffers and 13,944 hold buffers. Two thirds of the buffers that the layout has added by
+The final layout (run 035), placed with the layer RC fit of the frozen block
+and a placement margin of 70 ps (section 14.1), holds 108,273 placed cells,
+195 more than run 019: its repair adds 10,364 buffers (9.6%), the ports take
+715 and hold repair 36 before the tree, and the units' own cells come to
+97,158. The table above stays that of run 019; ``make cell-table`` on the
+placed DEF of run 035 gives the new one.
+
+The routed block of run 035 holds 127,071 cells (section 15.2), because the
+clock tree and the hold repairs come after placement and add 1,225 clock
+buffers and 15,605 hold buffers (run 028: 125,351 cells, 1,244 and 13,944). Two thirds of the buffers that the layout has added by
 then are on the nets of the lanes, the check state and the message buffer.
 
 Halving the lanes saves little. At 64 lanes each lane serves two check rows, so
@@ -759,8 +766,15 @@ inverters, with the SRAM clock pins on the register tree. Its targets at SS are
 40 ps of skew and 350 ps of insertion delay. Before the tree is built, each
 clock gate whose registers span more than 90 um is copied once for each region
 of about 90 um of its registers, so that no gated branch runs across the die
-(50 copies of 24 gates in run 028). The copies are the same cell on the same
-clock, enable and test inputs.
+(55 copies in run 035). The copies are the same cell on the same clock,
+enable and test inputs. After the tree, the leaf of each SRAM clock pin moves
+beside the pin where a free place lies within 10 um, and takes the clock
+buffer with which the pin arrives nearest the registers' mean at SS. On the
+routed layout, a register alone at the end of a leaf wire over 60 um gets a
+copy of its clock gate beside it, fed from a nearby net that carries clock
+gates, and a leaf more than 12 um from the centre of its registers is split
+in two; each such mend is kept only if the skew rises at neither the slow nor
+the fast corner (run 032).
 
 8.2 Resets
 ~~~~~~~~~~
@@ -980,6 +994,15 @@ over each macro that reaches its M4 supply pins, and the fewest straps that
 bring the mesh down to the rails within the drop limit. Each lower strap counts
 against the signal tracks of its layer.
 
+The rails are M1 and M2 wires of 18 nm, at 70 and 46 ohm/um, so a cell's drop
+rises fast with its distance from the nearest M5 strap. The M5 straps of each
+net stand every 10.75 um, where the rails are fed from both sides. A row that
+ends at a macro is fed from one side only, so where a net's nearest strap on
+the row's side stands more than 3 um from that end, the net gets one strap
+more within 3 um of it (seven in run 035). Without them the VSS rails at
+column A's row ends ran 7.8 um to their first strap and dropped 3.08% of the
+supply (run 034).
+
 Static IR drop on each rail is at most 3% of the supply. The macros are taken
 at the powers below.
 
@@ -1047,18 +1070,20 @@ slack lost to extraction at sign-off stays within it. A margin is derived from
 the margin table of the final layout. For each of the 1,000 ends that are worst
 after OpenRCX extraction at SS, the loss is its slack as the stage estimates it
 less its extracted slack, and the margin must be at least the 95th percentile
-of these losses. The margins and losses of the final layout (run 028) are
+of these losses. The margins and losses of the final layout (run 035) are
 listed below.
 
 ==============  ========  ========  ================================
 Stage           Margin    95% loss  Estimate
 ==============  ========  ========  ================================
-floorplan       100 ps    184.9 ps  ideal clocks, no wires
-placement       60 ps     56.7 ps   ideal clocks, placement wires
-clock tree      40 ps     14.7 ps   propagated tree, placement wires
-global route    25 ps     0.9 ps    the stage's own report
+floorplan       100 ps    220.6 ps  ideal clocks, no wires
+placement       70 ps     68.1 ps   ideal clocks, placement wires
+clock tree      40 ps     22.0 ps   propagated tree, placement wires
+global route    25 ps     -5.9 ps   the stage's own report
 ==============  ========  ========  ================================
 
+The placement margin was raised from 60 to 70 ps when the layouts built with
+the layer RC fit of the frozen block lost 65.7 to 67.6 ps there (run 031).
 The clock tree and global route keep more than the rule asks, because the hold
 repair that follows each of them takes some setup slack. The floorplan stage
 misses the rule, and three attempts have not met it. A margin of 200 ps (run
@@ -1228,21 +1253,24 @@ Stall beats per rate and rule         section 6.5                               
 Girth of each rate                    6 at every rate                            construction script
 Synthesized cells at 128 lanes        99,034, of which 19,702 registers          run 017
 Placed cells at 128 lanes             108,078 (planned about 108,000)            run 019
-Instances after routing               125,351, 5.8% of them SLVT                 run 028
+Instances after routing               127,071, 4.1% of them SLVT                 run 035
 Scan chains                           15 of 1,307 or 1,308 flops on clk, 85 on   run 017
                                       pclk
-Global-route overflow                 9 tracks                                   run 028
-Skew and insertion delay at SS        39.6 ps and 307.8 ps                       run 028
-Skew at TT and FF                     32.9 ps and 30.5 ps                        run 028
+Global-route overflow                 11 tracks                                  run 035
+Skew and insertion delay at SS        39.3 ps and 349.2 ps                       run 035
+Skew at TT and FF                     32.5 ps and 31.9 ps                        run 035
 ====================================  =========================================  ======================
 
 The placed cell count is the planned size of section 3, against the estimate
 of about 50,000 in the requirements. The skew meets its target of 40 ps at
-every corner (section 8.1) with the copied clock gates of run 026, and global
-routing ends with overflow. Run 028 rebuilt the layout of run 026's kept trial
-byte for byte from a clean checkout, and its sign-off figures are recorded in
-``runs/signoff.csv``. The release run 029 (commit ``fcea89d``) rebuilt it
-again, and sign-off under the release bars passed with the same figures.
+every corner (section 8.1) with the copied clock gates of run 026 and the
+clock mends of run 032, and global routing ends with overflow. Run 028
+rebuilt the layout of run 026's kept trial from a clean checkout, and the
+release run 029 (commit ``fcea89d``) rebuilt it again, with the layer RC fit
+of a layout from before the freeze. Run 035 rebuilt the layout of run 034's
+trial B, with the layer RC fitted to the frozen block and the straps at the
+rows' ends (section 12), from a clean checkout of commit ``3039074``, and its
+sign-off figures are recorded in ``runs/signoff.csv``.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~
