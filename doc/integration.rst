@@ -22,8 +22,9 @@ commit ``3039074``, and of the hand-off views written from it. Its outline and
 macros are those of release 1.0 (runs 028 and 029); its supply straps at the
 rows' ends, placement, pins, scan chains, clock tree and routing are new,
 built with the layer RC fitted to the frozen block, the clock mends of run 032
-and the grid of run 034. Release 1.0 remains the release; this layout has
-not been released.
+and the grid of run 034. The release run 036 (release 1.1, commit
+``91e9f5a``, SIGNOFF PASS under the release bars) rebuilt the same layout,
+its DEFs byte for byte, and its figures equal run 035's.
 
 Every figure in these notes names the run that gave it. Run 035's routed DEF
 gives the pin and track positions.

@@ -1270,7 +1270,9 @@ release run 029 (commit ``fcea89d``) rebuilt it again, with the layer RC fit
 of a layout from before the freeze. Run 035 rebuilt the layout of run 034's
 trial B, with the layer RC fitted to the frozen block and the straps at the
 rows' ends (section 12), from a clean checkout of commit ``3039074``, and its
-sign-off figures are recorded in ``runs/signoff.csv``.
+sign-off figures are recorded in ``runs/signoff.csv``; the release run 036
+(release 1.1, commit ``91e9f5a``) rebuilt it again and passed under the
+release bars.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~

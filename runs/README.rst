@@ -52,6 +52,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 033  make signoff, cut off         own checks   -          -          -         11        0      -
 034  make signoff, IR and slew     sign-off     +44.5      0          +10.7     11        0      17,662
 035  make signoff, recorded        sign-off     +62.8      0          +8.1      11        0      17,787
+036  release, clean clone          sign-off     +62.8      0          +8.1      11        0      17,787
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -77,7 +78,9 @@ trial M, whose final DEF the committed flow rebuilt byte for byte from an
 empty build folder. Run 033 gives only its own checks' overflow, since its
 sign-off was refused and then cut off. Runs 034 and 035 give sign-off's
 setup at SS and hold at FF; run 034 failed sign-off on IR drop and one
-slew, and run 035 rebuilt its trial B byte for byte and passed.
+slew, and run 035 rebuilt its trial B byte for byte and passed. Run 036,
+the release run, rebuilt run 035's layout byte for byte, and each of its
+figures equals run 035's.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
@@ -101,4 +104,5 @@ Run  Commit       Build
 033  ``b463e3c``  clean checkout, ``make signoff``; sign-off by hand, cut off
 034  ``fc9cffe``  clean checkout, ``make signoff`` with ``--record``
 035  ``3039074``  clean checkout, ``make signoff`` with ``--record``
+036  ``91e9f5a``  clean checkout, ``make signoff`` with ``--release``
 ===  ===========  ==================================================
