@@ -87,9 +87,7 @@ endif
 # The whole layout is rebuilt to GDS, the project's own checks run on it, and
 # the sign-off command judges it last. Every step runs whatever an earlier one
 # gave. The target fails if the sign-off command fails, or if an own check
-# fails other than under an 'own_' row of signoff/pending (scripts/own_verdict.py):
-# like the command's SIGNOFF OPEN, an own check whose every failure stands
-# under such a row is OPEN, and a row under which nothing fails is a failure.
+# fails beyond the figure of its row in signoff/pending (scripts/own_verdict.py).
 # SIGNOFF_ARGS=--record writes the main figures into runs/signoff.csv, to be
 # committed; SIGNOFF_ARGS=--release judges the release bars. The sign-off
 # command refuses the two together (run 033): record first, commit the
@@ -146,7 +144,7 @@ help:
 	@echo "                 floorplan and placement checks, reset and scan shift simulations, verdict cases"
 	@echo "make bench       sign-off of lock, design, bench, coverage and mutants"
 	@echo "make signoff     layout to GDS from scratch, the project's checks and the full sign-off run"
-	@echo "                 (an own check is OPEN where each of its failures has an own_ row in signoff/pending)"
+	@echo "                 (an own check is OPEN where each failure is within the figure of its row in signoff/pending)"
 	@echo "make verdict-test  cases of that verdict on short logs with known outcomes"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make equivalence placed netlist against the RTL"

@@ -1,34 +1,26 @@
 #!/usr/bin/env python3
-"""Verdict of the project's own checks in `make signoff`, against signoff/pending.
-
-Each own check has run and left a log and an exit status. A check that exited
-0 passed. A failed check is OPEN only when every failure in its log is one
-that this script can read and each of them stands under a row of the pending
-list whose key starts with 'own_'; anything else in a failed log (a crash, an
-unknown FAIL line, a count that does not add up) makes it FAIL. As with the
-sign-off command's own rows, an 'own_' row under which nothing fails is itself
-a failure, so that a closed target cannot keep its row.
-
-    own_verdict.py --pending signoff/pending --logs DIR STEP=STATUS ...
-
-prints one line a check and a summary, and exits 0 when nothing failed (every
-check passed or is open) and 1 otherwise.
-
-Failure keys:
-    check-overflow  own_grt_overflow              global-route overflow
-    check-slack     own_stage_margins:STAGE       a stage margin missed
-A row 'own_stage_margins' covers every stage, 'own_stage_margins:floorplan'
-that stage alone.
-"""
+# ------------------------------------------------------------------------------
+# own_verdict.py : own checks of make signoff against signoff/pending
+# ------------------------------------------------------------------------------
 
 import argparse
 import os
 import re
 import sys
 
+# own rows that a failure can stand under, with the unit of each row's figure
+ROW_UNITS = {
+    "own_grt_overflow":     "tracks",
+    "own_floorplan_margin": "ps",
+}
+
+# ------------------------------------------------------------------------------
+# Pending list
+# ------------------------------------------------------------------------------
+
 
 def read_pending(path):
-    """Own rows of the pending list: {key: reason}."""
+    """Own rows of the pending list, {key: figure}."""
     rows = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -37,14 +29,30 @@ def read_pending(path):
                 continue
             parts = text.split(None, 1)
             key = parts[0]
-            if not key.startswith("own_"):
+
+            # NAME:CHECK rows belong to the sign-off command
+            if ":" in key:
                 continue
             if len(parts) < 2 or not parts[1].strip():
                 raise ValueError(f"{path}:{number}: row {key} has no reason")
             if key in rows:
                 raise ValueError(f"{path}:{number}: row {key} stands twice")
-            rows[key] = parts[1].strip()
+
+            figure = re.match(r"(\d+(?:\.\d+)?) ([A-Za-z]+)\b", parts[1].strip())
+            unit = ROW_UNITS.get(key)
+            if not figure or (unit and figure.group(2) != unit):
+                raise ValueError(f"{path}:{number}: row {key} does not open with its figure"
+                                 f" in {unit or 'a unit'}")
+            rows[key] = float(figure.group(1))
     return rows
+
+
+# ------------------------------------------------------------------------------
+# Failures of each check
+# ------------------------------------------------------------------------------
+
+# Each parser returns (failures, error). A failure is (row key, figure, text),
+# with no key where no row can cover it.
 
 
 def fail_lines(lines):
@@ -52,39 +60,58 @@ def fail_lines(lines):
 
 
 def failures_overflow(lines):
-    """Keys of a failed check-overflow log, or an error message."""
     fails = fail_lines(lines)
     pattern = re.compile(r"^FAIL global-route overflow of (\d+) tracks$")
     matched = [pattern.match(line) for line in fails]
     if len(fails) != 1 or not matched[0]:
         return None, "failures other than one overflow count: " + "; ".join(fails or ["none printed"])
+
     counts = [re.match(r"^global-route overflow: (\d+) tracks", line) for line in lines]
     counts = [match.group(1) for match in counts if match]
     if counts != [matched[0].group(1)]:
         return None, "the overflow count and the failure disagree"
-    return [("own_grt_overflow", f"{matched[0].group(1)} tracks")], None
+
+    tracks = matched[0].group(1)
+    return [("own_grt_overflow", float(tracks), f"{tracks} tracks")], None
 
 
 def failures_slack(lines):
-    """Keys of a failed check-slack log, or an error message."""
     fails = fail_lines(lines)
     if fails:
         return None, "failures other than stage margins: " + "; ".join(fails)
+
     totals = [re.match(r"^slack_tables: (\d+) failures$", line) for line in lines]
     totals = [int(match.group(1)) for match in totals if match]
     if len(totals) != 1:
         return None, "no single count of failures (slack_tables: N failures)"
-    missed = []
-    pattern = re.compile(r"^margin (\S+)\s+wns loss\s+(-?[\d.]+) ps, 95% loss\s+(-?[\d.]+) ps, margin (\d+) ps: missed$")
+
+    # Only the floorplan's 95% loss can stand under a row. Its worst loss and
+    # every other stage stay live.
+    failures = []
+    stages = 0
+    pattern = re.compile(r"^margin (\S+)\s+wns loss\s+(-?\d+(?:\.\d+)?) ps, 95% loss\s+(-?\d+(?:\.\d+)?) ps, "
+                         r"margin (\d+) ps: missed$")
     for line in lines:
         match = pattern.match(line)
-        if match:
-            stage, wns_loss, loss, margin = match.groups()
-            missed.append((f"own_stage_margins:{stage}",
-                           f"{stage}: 95% loss {loss} ps, worst {wns_loss} ps, margin {margin} ps"))
-    if len(missed) != totals[0]:
-        return None, f"{totals[0]} failures counted, {len(missed)} of them stage margins"
-    return missed, None
+        if not match:
+            continue
+        stages += 1
+        stage, worst, loss, margin = match.groups()
+        if stage != "floorplan":
+            failures.append((None, None, f"{stage}: 95% loss {loss} ps, worst {worst} ps, margin {margin} ps"))
+            continue
+
+        found = len(failures)
+        if float(worst) > float(margin):
+            failures.append((None, None, f"floorplan: worst loss {worst} ps, margin {margin} ps"))
+        if float(loss) > float(margin):
+            failures.append(("own_floorplan_margin", float(loss), f"floorplan: 95% loss {loss} ps, margin {margin} ps"))
+        if len(failures) == found:
+            failures.append((None, None, f"floorplan: missed with both losses within {margin} ps"))
+
+    if stages != totals[0]:
+        return None, f"{totals[0]} failures counted, {stages} of them stage margins"
+    return failures, None
 
 
 PARSERS = {
@@ -92,20 +119,13 @@ PARSERS = {
     "check-slack": failures_slack,
 }
 
-
-def covering_row(key, rows):
-    """The pending row that covers a failure key, or None."""
-    if key in rows:
-        return key
-    name = key.split(":", 1)[0]
-    for candidate in (name, name + ":*"):
-        if candidate in rows:
-            return candidate
-    return None
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Own checks of make signoff against signoff/pending.")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--logs", required=True, help="folder of STEP.log")
     parser.add_argument("steps", nargs="+", metavar="STEP=STATUS")
@@ -130,6 +150,7 @@ def main():
             print(f"{step}: pass")
             counts["pass"] += 1
             continue
+
         try:
             with open(log, errors="replace") as handle:
                 lines = [line.rstrip("\n") for line in handle]
@@ -141,19 +162,30 @@ def main():
             print(f"{step}: FAIL (log {log})")
             counts["FAIL"] += 1
             continue
-        keys, error = PARSERS[step](lines)
+        failures, error = PARSERS[step](lines)
         if error:
             print(f"{step}: FAIL ({error}; log {log})")
             counts["FAIL"] += 1
             continue
-        uncovered = [key for key, _ in keys if covering_row(key, rows) is None]
-        if not keys or uncovered:
-            print(f"{step}: FAIL (not in the pending list: {', '.join(uncovered) or 'no failure read'}; log {log})")
+
+        # a failure is open only within the figure of its row
+        covered = []
+        beyond = []
+        for key, figure, text in failures:
+            if key not in rows:
+                beyond.append(f"{text}, no row")
+                continue
+            used.add(key)
+            limit = f"{rows[key]:g} {ROW_UNITS[key]}"
+            if figure > rows[key]:
+                beyond.append(f"{text}, beyond {key} at {limit}")
+            else:
+                covered.append(f"{key}: {text}, row at {limit}")
+        if not failures or beyond:
+            print(f"{step}: FAIL ({'; '.join(beyond) or 'no failure read'}; log {log})")
             counts["FAIL"] += 1
             continue
-        for key, text in keys:
-            used.add(covering_row(key, rows))
-        print(f"{step}: OPEN ({'; '.join(f'{covering_row(key, rows)}: {text}' for key, text in keys)})")
+        print(f"{step}: OPEN ({'; '.join(covered)})")
         counts["OPEN"] += 1
 
     for key in sorted(set(rows) - used):
