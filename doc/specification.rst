@@ -1291,11 +1291,26 @@ the scan shift simulation through every chain, the four-state reset
 simulation, utilization, skew and insertion delay, the SLVT share, the M7
 reservation, global-route overflow, the estimated-to-extracted slack correlation (within 5% of the
 period on 95% of the 1,000 worst endpoints) and the per-stage margin table.
-As with the command's own open items, an own check whose every failure stands
-under an ``own_`` row of ``signoff/pending`` is reported OPEN and does not fail
-``make signoff``, and a row under which nothing fails is itself a failure.
-Such a row is kept only for a target that three attempts, each in its run
-record, have missed; the script does not check that rule.
+A row of ``signoff/pending`` whose key has no colon is the project's own, and
+its reason opens with a figure and its unit (``220.6 ps``). An own check is
+reported OPEN, and does not fail ``make signoff``, when a row covers each of
+its failures and no measured figure is worse than its row's. The failures that
+a row can cover are given in the table below.
+
+========================  ==================  ===================================
+Key                       Check               Failure covered
+========================  ==================  ===================================
+``own_floorplan_margin``  ``check-slack``     95th-percentile loss of the
+                                              floorplan stage, in ps
+``own_grt_overflow``      ``check-overflow``  global-route overflow, in tracks
+========================  ==================  ===================================
+
+The worst loss of the floorplan stage and both losses of every other stage
+have no row. A row whose figure cannot be read fails the target, and so does a
+row under which nothing fails. A row is kept only for a target that three
+attempts, each in its run record, have missed, and the verdict does not check
+that rule.
+
 The four-state reset simulation also pulses each reset alone for four cycles,
 with both pin edges 20 ps before a clock edge, and fails if a synchronized
 reset changes anywhere but at the second edge of its own clock that samples
