@@ -165,13 +165,12 @@ bound follows from the RTL, as the LDPC Codec Block Specification (section
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 pin is sampled by a two-stage synchronizer on its own clock, and both its
-assertion and its release pass through the two stages. The logic enters reset
-at the third rising edge of its clock that finds the pin low and leaves it at
-the third that finds the pin high. A pin edge inside the setup and hold window
-of a clock edge can move either by one cycle. Each reset must be held low for
-at least four cycles of its own clock with that clock running. The two can be
-released in either order, and each copy of the block can be reset on its own.
-What each reset does alone is given below.
+assertion and its release pass through the two stages. The edges at which the
+logic enters and leaves reset are given in the LDPC Codec Interface, sections
+9.1 and 9.2. Each reset must be held low for at least four cycles of its own
+clock with that clock running. The two can be released in either order, and
+each copy of the block can be reset on its own. What each reset does alone is
+given below.
 
 ==================  ==================================================================
 Reset               Effect
@@ -197,11 +196,9 @@ The boot sequence is as follows:
 
 After a core reset alone firmware repeats steps 3 to 5. A generator write cut
 by the reset may be lost, so the memory is loaded again before GEN_VALID is
-set. With ``pclk`` at 100 MHz an access whose setup cycle falls within 100
-``clk`` cycles after ``rst_n`` rises can end with PSLVERR (LDPC Codec
-Interface, section 6). The window is about 66 ``clk`` cycles plus three
-``pclk`` periods, so it grows at a lower ``pclk``. An APB reset alone
-needs nothing restored.
+set. An access that starts soon after ``rst_n`` rises can end with PSLVERR,
+within the window given in the LDPC Codec Interface, section 6. An APB reset
+alone needs nothing restored.
 
 ---------------------
 6. APB access latency

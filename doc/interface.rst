@@ -244,7 +244,9 @@ One codeword is decoded at a time, and the soft input has no buffer.
 ``soft_ready`` is a register. It is high while the decoder is idle or loading,
 until the beat with ``soft_last`` has been taken, and then low while the
 codeword is decoded and sent. The next codeword is accepted only after the last
-output beat of the one before, error beats included, has been sent. At 64
+output beat of the one before, error beats included, has been sent.
+``soft_ready`` is high again within 3 cycles (7 at 64 lanes) after the last
+output beat is sent, or after the edge at which the core leaves reset. At 64
 lanes ``soft_ready`` is high in every other cycle at most, so a load takes two
 cycles a beat. ``dec_ready`` low holds the output. No beat is lost or repeated
 under back-pressure on either side.
@@ -282,7 +284,8 @@ testbench measures 869 cycles.
   buffer of three entries), would be full with the beats that can still arrive.
 
 ``enc_ready`` is a register, computed from the encoder's own registers and from
-``enc_last`` of a beat being accepted.
+``enc_last`` of a beat being accepted. While GEN_VALID is set, ``enc_ready`` is
+high again within 2 cycles after the codeword's last ``cw_*`` beat is sent.
 
 5.3 Framing and rate errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +325,8 @@ An access ends with ``apb_pslverr`` 1, and changes nothing, in these cases:
 * a write to GEN_ADDR or GEN_DATA0 to GEN_DATA3 while GEN_VALID is set or a
   codeword is in the encoder
 * a write to an LLR table while a codeword is being loaded, from its first
-  beat accepted at the soft input to its beat with ``soft_last``
+  beat accepted at the soft input to its beat with ``soft_last``, error
+  codewords included
 * any access while the core is in reset, as seen through the synchronized
   core-ready level, and an access pending when that level falls
 
@@ -330,8 +334,9 @@ The core-ready level falls with the synchronized core reset and is seen at the
 APB side within three ``pclk`` cycles. After the reset it stays low for 64
 ``clk`` cycles and then rises once no request is pending, so even a core reset
 of the minimum width reaches every pending access. An access whose setup cycle
-falls within 100 ``clk`` cycles after ``rst_n`` rises can therefore end with
-``apb_pslverr``. A later one completes normally.
+falls within 70 ``clk`` cycles plus three ``pclk`` periods after ``rst_n`` rises
+(100 ``clk`` cycles at 100 MHz) can therefore end with ``apb_pslverr``. A later
+one completes normally.
 
 Firmware writes the LLR tables while no codeword is offered at the soft input,
 for example while STATUS shows the decoder idle, or repeats a refused write. A
@@ -478,9 +483,11 @@ the core entered reset is aborted. No further beat of it is sent, and no
 status or counter reports it.
 
 The core leaves reset at the third rising edge of ``clk`` at which ``rst_n`` is
-high, or at the fourth, and ready and valid can rise only after that edge. A
-codeword started between the fall of ``rst_n`` and the edge at which the core
-enters reset can have its first beats taken and is then aborted.
+high, or at the fourth, and ready and valid can rise only after that edge. The
+core is in reset at each edge at which ``rst_n`` was low two edges before, so a
+high time of one or two cycles between two pulses lets it out of reset for as
+many cycles. A codeword started between the fall of ``rst_n`` and the edge at
+which the core enters reset can have its first beats taken and is then aborted.
 
 The reset returns every register to its reset value and clears GEN_VALID, so
 ``enc_ready`` stays low after the reset until GEN_VALID is set. The generator
@@ -501,12 +508,14 @@ register defaults hold afterwards in either case.
 running. Both of its edges reach the APB slave through a two-stage
 synchronizer on ``pclk``, so the slave enters reset at the third rising edge of
 ``pclk`` at which ``presetn`` is low, or at the fourth, and leaves it at the
-third or fourth edge at which ``presetn`` is high. From the edge at which it
-enters reset, ``apb_pready`` and ``apb_pslverr`` are 0. The access in progress
-is abandoned. The slave can still end it with ``apb_pready`` before that edge,
-and the master, being in reset, ignores that. Its write takes effect exactly
-once if the core had taken its request, and otherwise not at all, and a read
-has no effect. The core keeps running with its registers, and no stream
+third or fourth edge at which ``presetn`` is high. The slave is in reset at each
+edge at which ``presetn`` was low two edges before, so a high time of one or two
+cycles between two pulses lets it out of reset for as many cycles. From the edge
+at which it enters reset, ``apb_pready`` and ``apb_pslverr`` are 0. The access
+in progress is abandoned. The slave can still end it with ``apb_pready`` before
+that edge, and the master, being in reset, ignores that. Its write takes effect
+exactly once if the core had taken its request, and otherwise not at all, and a
+read has no effect. The core keeps running with its registers, and no stream
 notices the reset.
 
 9.3 Outputs after reset
@@ -534,9 +543,10 @@ The outcome of each reset case at the ports is listed below.
 | ``rst_n`` during an APB access           | An access still pending when the synchronized core-ready level     |
 |                                          | falls ends with ``apb_pslverr``.                                   |
 +------------------------------------------+--------------------------------------------------------------------+
-| Access in the first cycle after          | An access whose setup cycle falls within 100 ``clk`` cycles after  |
-| ``rst_n`` ends                           | ``rst_n`` rises ends either with ``apb_pslverr`` and no effect, or |
-|                                          | normally (the order is free). A later access completes normally.   |
+| Access in the first cycle after          | An access whose setup cycle falls within the window of section 6   |
+| ``rst_n`` ends                           | after ``rst_n`` rises ends either with ``apb_pslverr`` and no      |
+|                                          | effect, or normally (the order is free). A later access completes  |
+|                                          | normally.                                                          |
 +------------------------------------------+--------------------------------------------------------------------+
 | Soft or encoder beat in the first cycle  | The beat is held until ``soft_ready`` or ``enc_ready`` rises, and  |
 | after ``rst_n`` ends                     | is then taken as the first beat of a new codeword.                 |

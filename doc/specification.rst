@@ -108,8 +108,9 @@ data edges. Every data block-column misses exactly two parent rows. The 8-row
 matrix splits heavy rows 1 and 2 into halves of 26 and 25 data edges, and the
 10-row matrix splits all four heavy rows. A data block-column therefore keeps
 its four circulants and their shift values at every rate, and only the
-block-row that holds each circulant changes. The split halves of a parent row
-are decoded one after the other.
+block-row that holds each circulant changes. At M = 10 the split halves of a
+parent row are decoded one after the other. At M = 8 the halves of parent row 1
+are layers 2 and 5, and those of parent row 2 are layers 3 and 4.
 
 Each rate has its own parity part with its own shifts. Its M x M block
 pattern has row and column weight 4 with one entry left out, so one parity
@@ -632,9 +633,9 @@ decoding. That time equals the length of a verify pass in the report of
 ====  =====  =========  =========
 M     Beats  128 lanes  64 lanes
 ====  =====  =========  =========
-6     300    300        600
-8     311    311        622
-10    293    293        586
+6     310    310        620
+8     317    317        634
+10    300    300        600
 ====  =====  =========  =========
 
 6.5 Iteration cycles and budget
@@ -795,13 +796,11 @@ or valid register metastable while the neighbours on the same ``clk`` run on,
 or cut a gated clock pulse short. Taken on the clock, the synchronized reset is
 an ordinary timed path from the second stage.
 
-The logic enters reset at the third rising edge of its clock that finds the
-pin low and leaves it at the third that finds the pin high. A pin edge inside
-the setup and hold window of a clock edge can move either by one cycle. Until
-the logic enters reset it runs on. A reset must be held low for at least four
-cycles of its own clock with that clock running, so that the logic takes the
-reset at three edges or more whatever the phase of the pin, and the stages
-are set from any power-up state.
+The edges at which the logic enters and leaves reset are specified in the
+LDPC Codec Interface, sections 9.1 and 9.2. A reset must be held low for at
+least four cycles of its own clock with that clock running, so that the logic
+takes the reset at three edges or more whatever the phase of the pin, and the
+stages are set from any power-up state.
 
 What each reset does alone is given below.
 
