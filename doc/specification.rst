@@ -621,7 +621,11 @@ writes nothing. A verify pass reads posteriors and forms syndromes only. It
 writes no check state, message or posterior, and layer 0 of it reads its signs
 and old state like the iteration that it may turn out to be and uses neither.
 When decoding ends, output begins once every write-back of the last iteration
-has been made.
+has been made. The first output beat can be taken at the edge E x 128 /
+``LANES`` + 12 cycles after the edge that accepts the beat with ``soft_last``
+(E x 128 / ``LANES`` + 23 at 64 lanes), where E is the beat at which decoding
+ends, counted from beat 0. ``dec_valid`` rises one cycle before that edge. The
+time is the same for every rate and sequence of passes.
 
 The verify pass after iteration MAX_ITER has the schedule of any verify pass,
 and decoding ends at beat R_last + 5 of its last layer. A codeword that uses
