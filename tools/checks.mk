@@ -15,8 +15,10 @@ SIM_SEED      ?= 1
 CHECK_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_CELLS   := $(sort $(wildcard $(CHECK_KIT)/asap7sc7p5t_*_RVT_*.v))
 CHECK_MACROS  := $(sort $(wildcard $(PROJECT)/models/*.sv))
-CHECK_PKG     := $(wildcard $(PROJECT)/rtl/*_pkg.sv)
-CHECK_RTL     := $(CHECK_PKG) $(filter-out $(CHECK_PKG),$(sort $(wildcard $(PROJECT)/rtl/*.sv)))
+# CHECK_RTL_DIR names another copy of the RTL, such as an ECO's patched one
+CHECK_RTL_DIR ?= $(PROJECT)/rtl
+CHECK_PKG      = $(wildcard $(CHECK_RTL_DIR)/*_pkg.sv)
+CHECK_RTL      = $(CHECK_PKG) $(filter-out $(CHECK_PKG),$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
 
 # ------------------------------------------------------------------------------
 # Reset X check

@@ -204,21 +204,25 @@ LAYOUT_IMAGE  := $(PROJECT)/doc/images/ldpc_codec_layout.png
 CONGESTION_IMAGE := $(PROJECT)/doc/images/ldpc_codec_congestion.png
 REGIONS_IMAGE := $(PROJECT)/doc/images/ldpc_codec_regions.png
 
+# PICTURE_RESULTS names the folder of the routed layout, such as an ECO's; the
+# congestion map is always the flow's own global route.
+PICTURE_RESULTS ?= $(RESULTS)
+
 pictures: $(LAYOUT_DONE)/finish
 	mkdir -p $(dir $(LAYOUT_IMAGE))
-	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(LAYOUT_IMAGE) \
-	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_small.log 2>&1
-	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(REGIONS_IMAGE) \
-	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/regions_picture.tcl > $(RESULTS)/picture_regions.log 2>&1
-	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(RESULTS)/6_final.png \
-	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(RESULTS)/picture_final.log 2>&1
+	cd $(PICTURE_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(LAYOUT_IMAGE) \
+	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(PICTURE_RESULTS)/picture_small.log 2>&1
+	cd $(PICTURE_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(REGIONS_IMAGE) \
+	  IMAGE_WIDTH=420 $(OPENROAD) -gui -exit $(PROJECT)/flow/regions_picture.tcl > $(PICTURE_RESULTS)/picture_regions.log 2>&1
+	cd $(PICTURE_RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) STAGE_DEF=6_final.def IMAGE=$(PICTURE_RESULTS)/6_final.png \
+	  $(OPENROAD) -gui -exit $(PROJECT)/flow/picture.tcl > $(PICTURE_RESULTS)/picture_final.log 2>&1
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
 	  STAGE_DEF=5_1_grt.def IMAGE=$(RESULTS)/5_1_grt_congestion.png CONGESTION_REPORT=$(REPORTS)/congestion_post_repair_timing.rpt \
 	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion.log 2>&1
 	cd $(RESULTS) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_MARGINS=$(TECH_MARGINS) \
 	  STAGE_DEF=5_1_grt.def IMAGE=$(CONGESTION_IMAGE) IMAGE_WIDTH=420 CONGESTION_REPORT=$(REPORTS)/congestion_post_repair_timing.rpt \
 	  $(OPENROAD) -threads 4 -gui -exit $(PROJECT)/flow/congestion_picture.tcl > $(RESULTS)/picture_congestion_small.log 2>&1
-	@ls -l $(LAYOUT_IMAGE) $(REGIONS_IMAGE) $(CONGESTION_IMAGE) $(RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
+	@ls -l $(LAYOUT_IMAGE) $(REGIONS_IMAGE) $(CONGESTION_IMAGE) $(PICTURE_RESULTS)/6_final.png $(RESULTS)/5_1_grt_congestion.png
 
 check-floorplan: $(LAYOUT_DONE)/place
 	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) CHECK_PLACED_DEF=3_place.def CHECK_FLOORPLAN_DEF=2_floorplan.def \
@@ -253,18 +257,20 @@ equivalence: $(LAYOUT_DONE)/place
 # The checks judge the final layout unless CHECK_STAGE names another DEF. They
 # read OpenRCX extraction with the kit's rules, as sign-off does, since laypnr's
 # own SPEF of the final layout left 2 to 13 ps less slack (run 022).
+# CHECK_RESULTS names the folder of another final layout, such as an ECO's.
 CHECK_STAGE   ?= 6_final
-CHECK_EXTRACTION := $(RESULTS)/6_final_openrcx.spef
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_EXTRACTION := $(CHECK_RESULTS)/6_final_openrcx.spef
 CHECK_SPEF     = $(if $(filter 6_final,$(CHECK_STAGE)),$(CHECK_EXTRACTION))
 CHECK_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PROJECT)/flow TECH_RESERVE=$(TECH_RESERVE) \
-	TECH_LAYER_RC=$(TECH_LAYER_RC) TECH_SLVT_CAP=$(TECH_SLVT_CAP) CHECK_DEF=$(RESULTS)/$(CHECK_STAGE).def
+	TECH_LAYER_RC=$(TECH_LAYER_RC) TECH_SLVT_CAP=$(TECH_SLVT_CAP) CHECK_DEF=$(CHECK_RESULTS)/$(CHECK_STAGE).def
 CHECK_RUN      = taskset -c $(CHECK_CPUS) $(OPENROAD) -threads 4
 CHECK_CPUS    ?= 8-11
 
-$(CHECK_EXTRACTION): $(RESULTS)/6_final.def $(PROJECT)/flow/views/extract.tcl
-	cd $(RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DEF=6_final.def VIEWS_OUT=$@ \
-	  $(CHECK_RUN) -exit $(PROJECT)/flow/views/extract.tcl > $(RESULTS)/openrcx.log 2>&1 \
-	  || { tail -5 $(RESULTS)/openrcx.log; exit 1; }
+$(CHECK_EXTRACTION): $(CHECK_RESULTS)/6_final.def $(PROJECT)/flow/views/extract.tcl
+	cd $(CHECK_RESULTS) && PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DEF=6_final.def VIEWS_OUT=$@ \
+	  $(CHECK_RUN) -exit $(PROJECT)/flow/views/extract.tcl > $(CHECK_RESULTS)/openrcx.log 2>&1 \
+	  || { tail -5 $(CHECK_RESULTS)/openrcx.log; exit 1; }
 
 .PHONY: check-cells check-clock check-reservation
 check-cells:

@@ -2,9 +2,11 @@
 # views.mk : hand-off views with laypnr, and their read-back
 # ------------------------------------------------------------------------------
 
-# Included after flow.mk, whose RESULTS, PLATFORM_DIR, LAYPNR, OPENROAD and
-# technology files it uses. Nothing here runs the flow: the views are written
-# from the final files that are there, and a missing one stops the target.
+# Included after flow.mk and eco.mk, whose PLATFORM_DIR, LAYPNR, OPENROAD,
+# technology files and ECO results it uses. The views are those of the ECO's
+# layout, the block as delivered. Nothing here runs the flow: the views are
+# written from the final files that are there, and a missing one stops the
+# target.
 VIEWS                 := $(BUILD)/views
 VIEWS_WORK            := $(VIEWS)/work
 VIEWS_CHECK           := $(VIEWS)/check
@@ -20,7 +22,7 @@ VIEWS_SIGNOFF         ?= $(BUILD)/signoff/full
 VIEWS_SPEF_DIR        ?= $(VIEWS_SIGNOFF)/parasitics
 VIEWS_SLACK_TOLERANCE ?= 5
 
-FINAL                 := $(RESULTS)/6_final
+FINAL                 := $(ECO_RESULTS)/6_final
 VIEWS_FILES           := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
@@ -33,7 +35,7 @@ VIEWS_RUN              = taskset -c $(VIEWS_CPUS)
 # ------------------------------------------------------------------------------
 
 $(FINAL).odb $(FINAL).def $(FINAL).gds:
-	@echo "views: $@ is missing; make finish (or make signoff) writes the routed layout first" >&2
+	@echo "views: $@ is missing; make eco-finish (or make signoff) writes the routed layout first" >&2
 	@exit 1
 
 # ------------------------------------------------------------------------------
