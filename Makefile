@@ -6,9 +6,11 @@
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco.mk
 include tools/views.mk
 
 SIGNOFF_CONFIG := signoff/ldpc_codec.toml
+ECO_CONFIG     := signoff/ldpc_codec_eco.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
 # ------------------------------------------------------------------------------
@@ -28,10 +30,15 @@ generated:
 # Function
 # ------------------------------------------------------------------------------
 
-.PHONY: bench
+.PHONY: bench eco-bench
 bench:
 	taskset -c $(BENCH_CPUS) signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function -j $(BENCH_JOBS)
+
+# the same on the ECO's patched RTL and testbench
+eco-bench: eco-src
+	taskset -c $(BENCH_CPUS) signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/eco_function -j $(BENCH_JOBS)
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed design
@@ -61,9 +68,10 @@ check-placed: $(LAYOUT_DONE)/place
 # the early sign-off follow each other on FLOW_CPUS. The placement and
 # floorplan checks take one thread each, and run after the equivalence check on
 # the core that the early sign-off leaves free. The checks of the sources start
-# at once on BENCH_CPUS, after the cases of the own checks' verdict, and the reset check and the scan shift follow them
-# there on SIM_CPUS.
-CI_STEPS       := generated verdict-test bench reset-check place equivalence early check-placed check-floorplan scan-check
+# at once on BENCH_CPUS, after the cases of the own checks' verdict, first on
+# the frozen RTL and then on the ECO's patched copy, and the reset check and
+# the scan shift follow them there on SIM_CPUS.
+CI_STEPS       := generated verdict-test bench eco-bench reset-check place equivalence early check-placed check-floorplan scan-check
 
 .PHONY: ci ci-steps
 ci:
@@ -74,7 +82,8 @@ ci-steps: $(CI_STEPS)
 # order within each queue, in CI alone
 ifeq ($(MAKECMDGOALS),ci-steps)
 bench: | generated verdict-test
-reset-check: | bench
+eco-bench: | bench
+reset-check: | eco-bench
 scan-check: | reset-check $(LAYOUT_DONE)/place
 early check-placed: | equivalence
 check-floorplan: | check-placed
@@ -84,34 +93,46 @@ endif
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole layout is rebuilt to GDS, the project's own checks run on it, and
-# the sign-off command judges it last. Every step runs whatever an earlier one
-# gave. The target fails if the sign-off command fails, or if an own check
-# fails beyond the figure of its row in signoff/pending (scripts/own_verdict.py).
+# The frozen layout is rebuilt to GDS and the ECO (tools/eco.mk) is made on
+# it, the project's own checks run, and the sign-off command judges the ECO's
+# layout last. The checks of the layout, the scan shift and the reset X check
+# read the ECO's layout and patched RTL; the global-route overflow, the slack
+# correlation and the stage margins judge the flow's estimates, which only the
+# frozen layout has. Every step runs whatever an earlier one gave. The target
+# fails if the sign-off command fails, or if an own check fails beyond the
+# figure of its row in signoff/pending (scripts/own_verdict.py).
 # SIGNOFF_ARGS=--record writes the main figures into runs/signoff.csv, to be
 # committed; SIGNOFF_ARGS=--release judges the release bars. The sign-off
 # command refuses the two together (run 033): record first, commit the
 # record, then make the release run from that commit.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS := reset-check check-clock check-cells check-reservation check-overflow check-slack
+SIGNOFF_ECO_CHECKS := reset-check check-clock check-cells check-reservation
+SIGNOFF_FLOW_CHECKS := check-overflow check-slack
 SIGNOFF_LOGS   := $(BUILD)/signoff/logs
+SIGNOFF_ECO_ARGS = CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_RESULTS=$(ECO_RESULTS)
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory finish pictures
+	$(MAKE) --no-print-directory finish eco-finish
+	$(MAKE) --no-print-directory pictures PICTURE_RESULTS=$(ECO_RESULTS)
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; steps=; \
-	for step in $(SIGNOFF_CHECKS); do \
+	for step in $(SIGNOFF_ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_ECO_ARGS) > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  steps="$$steps $$step=$$?"; \
+	done; \
+	for step in $(SIGNOFF_FLOW_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step CORRELATION_TABLE=$(SIGNOFF_LOGS)/slack_correlation.rst \
 	      MARGIN_TABLE=$(SIGNOFF_LOGS)/stage_margins.rst > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
 	  steps="$$steps $$step=$$?"; \
 	done; \
-	$(MAKE) --no-print-directory scan-check SCAN_STAGE=6_final > $(SIGNOFF_LOGS)/scan-check.log 2>&1; \
+	$(MAKE) --no-print-directory scan-check SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan/$(ECO_VARIANT) \
+	  > $(SIGNOFF_LOGS)/scan-check.log 2>&1; \
 	steps="$$steps scan-check=$$?"; \
 	python3 $(PROJECT)/scripts/own_verdict.py --pending $(PROJECT)/signoff/pending --logs $(SIGNOFF_LOGS) $$steps \
 	  > $(SIGNOFF_LOGS)/own_verdict.log 2>&1 || status=1; \
 	cat $(SIGNOFF_LOGS)/own_verdict.log; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 \
 	  || status=1; \
 	tail -60 $(SIGNOFF_LOGS)/signoff.log; \
 	git log -1 --format='commit %H' > $(SIGNOFF_LOGS)/commit.txt; cat $(SIGNOFF_LOGS)/commit.txt; \
@@ -143,7 +164,9 @@ help:
 	@echo "make ci          generated files, bench, coverage and mutants, flow to placement, equivalence, early sign-off,"
 	@echo "                 floorplan and placement checks, reset and scan shift simulations, verdict cases"
 	@echo "make bench       sign-off of lock, design, bench, coverage and mutants"
-	@echo "make signoff     layout to GDS from scratch, the project's checks and the full sign-off run"
+	@echo "make eco-bench   the same on the ECO's patched RTL and testbench (eco/)"
+	@echo "make eco-finish  the ECO on the frozen routed layout, with its final report and GDS"
+	@echo "make signoff     layout and ECO to GDS from scratch, the project's checks and the full sign-off run of the ECO"
 	@echo "                 (an own check is OPEN where each failure is within the figure of its row in signoff/pending)"
 	@echo "make verdict-test  cases of that verdict on short logs with known outcomes"
 	@echo "make place       synthesis and layout through detailed placement"

@@ -1,0 +1,1 @@
+u_decoder.u_sequencer.load_count_q
