@@ -1205,8 +1205,9 @@ Run                Covers                                                       
 (seeds 1 and 2)    several points of the access, a read and a write in the first
                    cycle after it
 ``framing``        early, missing and single-beat ``soft_last`` and ``enc_last``,     R6
-                   rate code 3, each followed by a good codeword, error beats under
-                   back-pressure, the error counters
+                   rate code 3, error codewords of 129 to 300 beats whose later
+                   beats carry other sidebands, each followed by a good codeword,
+                   error beats under back-pressure, the error counters
 ``failing``        codewords that end at MAX_ITER between good ones, and CTRL         R1, R7,
                    written while each is in flight                                    S6
 =================  =================================================================  ===========
@@ -1325,3 +1326,34 @@ test was added for them. One changes the layer count that the encoder's
 multiply derives for rate code 3, which is rejected before any multiply. The
 other changes the value that the iteration beat counter holds once it has
 saturated at 65,535 beats, which no pass reaches.
+
+15.4 Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and layout scripts of the frozen design are not edited. A change
+after the freeze is an ECO on the frozen routed layout, with its RTL and
+testbench change as a patch in ``eco/`` that make applies to a copy, and it is
+signed off with ``signoff/ldpc_codec_eco.toml``. That configuration has the
+limits, modes, macros, crossings and power of the frozen one, the patched
+copy as its design, the patched RTL's netlist for the equivalence check, and
+a ``[frozen]`` table that holds the ports, pins, outline, clock tree and the
+place of every frozen cell to the frozen layout, but for the cells that the
+ECO removes. The steps are given in ``eco/README.rst``.
+
+The ECO below is the one made. It is part of the block as delivered, and the
+figures of section 15.2 marked with its run are those of its layout.
+
+==============  =================================================  ===========
+ECO             Change                                             Run
+==============  =================================================  ===========
+``first_beat``  the decoder's load count holds at 127 instead of   run 037
+                wrapping, so that no beat after beat 127 of an
+                error codeword is taken for its first beat
+                (LDPC Codec Interface, section 4.4)
+==============  =================================================  ===========
+
+``make signoff`` signs off the ECO's layout. The own checks of that layout
+(skew and insertion delay, utilization and SLVT share, the M7 reservation and
+the scan shift) and the reset X check of the patched RTL judge the ECO. The
+global-route overflow, the slack correlation and the stage margins judge the
+flow's estimates before routing, which only the frozen layout has.

@@ -76,8 +76,66 @@ global_route -start_incremental
 # Boundary nets
 # ------------------------------------------------------------------------------
 
+# The repairs of the frozen layout buffered many of these nets. A new load
+# takes the copy of the net, through buffers and pairs of inverters, whose
+# driver lies nearest the changed registers, so that the net's root and its
+# other loads keep their wires and timing.
+proc driver_point {net} {
+    foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+            set box [[$it getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    return ""
+}
+
+proc nearest_copy {net x y} {
+    set best $net
+    set best_distance 1e30
+    set front [list [list $net 0]]
+    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+        set next {}
+        foreach item $front {
+            lassign $item current inverted
+            set point [driver_point $current]
+            if {!$inverted && $point ne ""} {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$distance < $best_distance} {
+                    set best $current
+                    set best_distance $distance
+                }
+            }
+            foreach it [$current getITerms] {
+                if {![$it isInputSignal]} continue
+                set cell [$it getInst]
+                set master [[$cell getMaster] getName]
+                if {![regexp {^(BUF|INV)} $master]} continue
+                foreach out [$cell getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [list [$out getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $best
+}
+
+set sx 0.0
+set sy 0.0
+foreach entry $eco_registers {
+    set box [[frozen_inst [lindex $entry 0]] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set centre_x [expr {$sx / [llength $eco_registers]}]
+set centre_y [expr {$sy / [llength $eco_registers]}]
+
 set nets [dict create]
 set touched {}
+set copies {}
 foreach entry $eco_boundary {
     lassign $entry net kind what pin
     switch $kind {
@@ -87,9 +145,12 @@ foreach entry $eco_boundary {
         constant { utl::error FLW 973 "ECO: constant $what in the cone is not supported" }
     }
     if {$found eq "NULL"} { utl::error FLW 974 "ECO: $what/$pin drives no net" }
-    dict set nets $net $found
-    lappend touched [$found getName]
+    set copy [nearest_copy $found $centre_x $centre_y]
+    if {$copy ne $found} { lappend copies "[$found getName] at [$copy getName]" }
+    dict set nets $net $copy
+    lappend touched [$copy getName]
 }
+utl::info FLW 979 "ECO: [llength $copies] of [llength $eco_boundary] boundary nets taken at a nearer copy: [join $copies {, }]"
 
 # ------------------------------------------------------------------------------
 # New cells and nets
