@@ -53,6 +53,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 034  make signoff, IR and slew     sign-off     +44.5      0          +10.7     11        0      17,662
 035  make signoff, recorded        sign-off     +62.8      0          +8.1      11        0      17,787
 036  release, clean clone          sign-off     +62.8      0          +8.1      11        0      17,787
+037  ECO first_beat, trials        sign-off     +62.8      0          +8.1      11        0      17,788
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -80,11 +81,12 @@ sign-off was refused and then cut off. Runs 034 and 035 give sign-off's
 setup at SS and hold at FF; run 034 failed sign-off on IR drop and one
 slew, and run 035 rebuilt its trial B byte for byte and passed. Run 036,
 the release run, rebuilt run 035's layout byte for byte, and each of its
-figures equals run 035's.
+figures equals run 035's. Run 037 gives sign-off's figures of its ECO trial
+B on that layout; its overflow is the frozen flow's.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
-describes, runs 026 and 027 on one of commit ``eeac712``, run 030 on one of ``a63a73c``, runs 031 and 032 on one of ``fa1366e``, the trials of run 034 on copies of its clean checkout, and each change that
+describes, runs 026 and 027 on one of commit ``eeac712``, run 030 on one of ``a63a73c``, runs 031 and 032 on one of ``fa1366e``, the trials of run 034 on copies of its clean checkout, the trials of run 037 on one of ``9554825`` with the ECO files that commits ``5c30eed`` to ``b82111c`` hold, and each change that
 was kept was committed after its run.
 
 ===  ===========  ==================================================
