@@ -17,17 +17,21 @@ sixteen flash channels. Each copy is a flat hard block of 279.936 x 279.840 um
 channel pair, its north edge the host-side data path, its east edge the APB
 interconnect and its west edge the clock, reset and test signals. Ports and
 registers are specified in the LDPC Codec Interface, and the block in the LDPC
-Codec Block Specification. The layout figures below are those of run 035, of
-commit ``3039074``, and of the hand-off views written from it. Its outline and
-macros are those of release 1.0 (runs 028 and 029); its supply straps at the
-rows' ends, placement, pins, scan chains, clock tree and routing are new,
-built with the layer RC fitted to the frozen block, the clock mends of run 032
-and the grid of run 034. The release run 036 (release 1.1, commit
-``91e9f5a``, SIGNOFF PASS under the release bars) rebuilt the same layout,
-its DEFs byte for byte, and its figures equal run 035's.
+Codec Block Specification. The block as delivered is the frozen layout of run
+035 (commit ``3039074``) with the ``first_beat`` ECO of run 038 (LDPC Codec
+Block Specification, section 15.4), which adds 29 cells and removes 17 and
+keeps the outline, pins, supply grid, clock tree, scan chains and the place of
+every other cell. The hand-off views are written from the ECO's layout. The
+frozen layout's outline and macros are those of release 1.0 (runs 028 and
+029); its supply straps at the rows' ends, placement, pins, scan chains,
+clock tree and routing were built with the layer RC fitted to the frozen
+block, the clock mends of run 032 and the grid of run 034. Releases 1.0 and
+1.1 (run 036) are of the frozen layout without the ECO.
 
-Every figure in these notes names the run that gave it. Run 035's routed DEF
-gives the pin and track positions.
+Every figure in these notes names the run that gave it. The timing, clock,
+drop and power figures are run 038's, of the ECO's layout. Those of run 035
+are of the frozen layout's pins, tracks, grid and scan chains, which the ECO
+keeps, and run 035's routed DEF gives the pin and track positions.
 
 -----------
 2. Pin map
@@ -111,7 +115,7 @@ On the routed layout one leaf far off its registers' centre is split (run
 035).
 Its targets at SS are 40 ps of skew and 350 ps of insertion delay. The
 figures are given below, the first two from the project's check on OpenRCX
-extraction and the others from sign-off, all of run 035.
+extraction and the others from sign-off, all of run 038.
 
 =====================================  ==============  =========  ===========
 Figure                                 Measured        Target     Result
@@ -122,7 +126,7 @@ sign-off's port skew of ``clk``, SS    11.6 ps         50 ps      met
 clock slew at TT                       39.0 ps         60 ps      met
 setup slack, ``func``, SS              +62.8 ps        0          met
 hold slack, ``func``, FF               +8.1 ps         0          met
-setup slack, ``shift``, SS             +276.4 ps       0          met
+setup slack, ``shift``, SS             +269.2 ps       0          met
 =====================================  ==============  =========  ===========
 
 The top level balances its clock to the block against the
@@ -271,10 +275,10 @@ runs no M8 or M9 of its own over the block elsewhere.
 
 Static IR drop inside the block is limited to 3% of the supply on each rail,
 measured by sign-off from the block's supply pins at the workload's power.
-The drop of run 035 is given below.
+The drop of run 038 is given below.
 
 =====  ======  =======  =========
-Rail   Limit   Run 035  Left
+Rail   Limit   Run 038  Left
 =====  ======  =======  =========
 VDD    3%      2.44%    0.56%
 VSS    3%      2.79%    0.21%
@@ -286,7 +290,7 @@ x = 37.7 um, VDD at x = 43.4 um).
 The top level's drop to the block's supply pins adds to these figures. The 3%
 is therefore the block's share of the chip's budget, and the chip must hold
 the block's drop plus the top level's own. Sign-off gave 122.4 mW at TT on the
-sustained workload run (run 035). Its limits take the SRAMs at the powers
+sustained workload run (run 038). Its limits take the SRAMs at the powers
 listed below.
 
 ==================  =====  =========  ==========
@@ -420,23 +424,22 @@ SDC        constraints of the ``func`` and ``shift`` modes as written from a
            session at SS
 =========  ========================================================================
 
-The read-back of run 035 found every pin of the LEF at the layout's pin and no
+The read-back of run 038 found every pin of the LEF at the layout's pin and no
 block shape within a reserved M7 band, read all three Liberty models (930
 pins, 597 setup and 595 hold arcs each), found the GDS's outline equal to the
 LEF's, and timed the netlist with its SPEF and SDC to sign-off's setup at SS
-and hold at SS and FF within 0.01 ps. Setup at FF read 250.43 ps against
-sign-off's 256.49 ps, 6.06 ps apart where the check allows 5, so
-``views-check`` fails on that line. The path is the input ``dec_ready`` into
-the decoder's output port registers, an input-port path, whose budget the
-SDC view carries as evaluated against the tree at SS. That is the likely
-cause, since this layout's tree is longer (349.2 ps at SS) and run 029's
-read-back came within 3 ps, but it was not traced further. Each Liberty model is written in a session of its own
-corner. Without the SDC's input driver, the models' worst hold in run 035 was
-+25.53 ps at SS, +13.99 ps at TT and +4.42 ps at FF (run 029: +15.04, +8.66
-and +3.49 ps); the top level's drivers and wires add to these. OpenSTA
-reports 721 drivers without parasitics in run 035; the 741 of run 029 were
-the inverted carry outputs of full adders, which drive no pin and so have no
-wire, and those of run 035 were not sorted.
+and hold at SS and FF within 0.01 ps. Setup at FF read 259.62 ps against
+sign-off's 256.74 ps, 2.88 ps apart where the check allows 5. On run 035's
+views the same read was 6.06 ps apart, on the input ``dec_ready`` into the
+decoder's output port registers, whose budget the SDC view carries as
+evaluated against the tree at SS; that difference was not traced, and the
+check passed on run 038's views. Each Liberty model is written in a session
+of its own corner. Without the SDC's input driver, the models' worst hold in
+run 038 was +25.40 ps at SS, +14.77 ps at TT and +4.64 ps at FF; the top
+level's drivers and wires add to these. OpenSTA reports 721 drivers without
+parasitics in run 038; the 741 of run 029 were the inverted carry outputs of
+full adders, which drive no pin and so have no wire, and those of runs 035
+and 038 were not sorted.
 
 ---------------------------------------
 13. Placement next to the flash channel

@@ -317,7 +317,8 @@ and a placement margin of 70 ps (section 14.1), holds 108,273 placed cells,
 97,158. The table above stays that of run 019; ``make cell-table`` on the
 placed DEF of run 035 gives the new one.
 
-The routed block of run 035 holds 127,071 cells (section 15.2), because the
+The routed block of run 035 holds 127,071 cells, and 127,083 with the ECO of
+run 038 (section 15.2), because the
 clock tree and the hold repairs come after placement and add 1,225 clock
 buffers and 15,605 hold buffers (run 028: 125,351 cells, 1,244 and 13,944). Two thirds of the buffers that the layout has added by
 then are on the nets of the lanes, the check state and the message buffer.
@@ -1257,12 +1258,12 @@ Stall beats per rate and rule         section 6.5                               
 Girth of each rate                    6 at every rate                            construction script
 Synthesized cells at 128 lanes        99,034, of which 19,702 registers          run 017
 Placed cells at 128 lanes             108,078 (planned about 108,000)            run 019
-Instances after routing               127,071, 4.1% of them SLVT                 run 035
+Instances after routing               127,083, 4.1% of them SLVT                 run 038
 Scan chains                           15 of 1,307 or 1,308 flops on clk, 85 on   run 017
                                       pclk
 Global-route overflow                 11 tracks                                  run 035
-Skew and insertion delay at SS        39.3 ps and 349.2 ps                       run 035
-Skew at TT and FF                     32.5 ps and 31.9 ps                        run 035
+Skew and insertion delay at SS        39.3 ps and 349.2 ps                       run 038
+Skew at TT and FF                     32.5 ps and 31.9 ps                        run 038
 ====================================  =========================================  ======================
 
 The placed cell count is the planned size of section 3, against the estimate
@@ -1276,7 +1277,9 @@ trial B, with the layer RC fitted to the frozen block and the straps at the
 rows' ends (section 12), from a clean checkout of commit ``3039074``, and its
 sign-off figures are recorded in ``runs/signoff.csv``; the release run 036
 (release 1.1, commit ``91e9f5a``) rebuilt it again and passed under the
-release bars.
+release bars. Run 038 rebuilt that layout from a clean checkout of commit
+``1f4433d``, made the ``first_beat`` ECO on it (section 15.4) and signed the
+ECO off, and its figures are recorded beside run 035's.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~

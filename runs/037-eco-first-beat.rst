@@ -34,9 +34,11 @@ The RTL is frozen and the block laid out, so the change is an ECO on a copy
 of the frozen final database (``eco/README.rst``). Synthesis of the patched
 RTL gives a netlist that differs throughout (97,955 cells against the frozen
 98,617), so only the cone of the seven ``load_count_q`` registers is carried
-over. Three
-trials were made on the layout of the frozen flow, rebuilt byte for byte as
-run 035's (final DEF SHA-256 ``9099204e...``).
+over. Three trials were made on the layout of the frozen flow, whose inputs
+are run 035's. Its final DEF had SHA-256 ``9099204ec45cc71b...`` in every
+build of this run and of run 038. Run 035 recorded no checksum, so the
+match is shown only by the sign-off figures, which trial B read as run 035
+did.
 
 ========================================  ======  =======  =========  =========  ======
 Trial                                     Added   Removed  Setup      Hold       Moved

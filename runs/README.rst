@@ -54,6 +54,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 035  make signoff, recorded        sign-off     +62.8      0          +8.1      11        0      17,787
 036  release, clean clone          sign-off     +62.8      0          +8.1      11        0      17,787
 037  ECO first_beat, trials        sign-off     +62.8      0          +8.1      11        0      17,788
+038  make signoff of the ECO       sign-off     +62.8      0          +8.1      11        0      17,788
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -81,8 +82,9 @@ sign-off was refused and then cut off. Runs 034 and 035 give sign-off's
 setup at SS and hold at FF; run 034 failed sign-off on IR drop and one
 slew, and run 035 rebuilt its trial B byte for byte and passed. Run 036,
 the release run, rebuilt run 035's layout byte for byte, and each of its
-figures equals run 035's. Run 037 gives sign-off's figures of its ECO trial
-B on that layout; its overflow is the frozen flow's.
+figures equals run 035's. Runs 037 and 038 give sign-off's figures of the
+ECO on that layout, run 037 of its trial B and run 038 of the ECO as
+committed; their overflow is the frozen flow's.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
@@ -107,4 +109,5 @@ Run  Commit       Build
 034  ``fc9cffe``  clean checkout, ``make signoff`` with ``--record``
 035  ``3039074``  clean checkout, ``make signoff`` with ``--record``
 036  ``91e9f5a``  clean checkout, ``make signoff`` with ``--release``
+038  ``1f4433d``  clean checkout, ``make signoff`` with ``--record``
 ===  ===========  ==================================================
