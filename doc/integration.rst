@@ -25,8 +25,9 @@ every other cell. The hand-off views are written from the ECO's layout. The
 frozen layout's outline and macros are those of release 1.0 (runs 028 and
 029); its supply straps at the rows' ends, placement, pins, scan chains,
 clock tree and routing were built with the layer RC fitted to the frozen
-block, the clock mends of run 032 and the grid of run 034. Releases 1.0 and
-1.1 (run 036) are of the frozen layout without the ECO.
+block, the clock mends of run 032 and the grid of run 034. Release 1.2 (run
+039, commit ``6ed3010``) is the layout with the ECO, rebuilt byte for byte,
+and releases 1.0 and 1.1 (run 036) are of the frozen layout without it.
 
 Every figure in these notes names the run that gave it. The timing, clock,
 drop and power figures are run 038's, of the ECO's layout. Those of run 035

@@ -1279,7 +1279,9 @@ sign-off figures are recorded in ``runs/signoff.csv``; the release run 036
 (release 1.1, commit ``91e9f5a``) rebuilt it again and passed under the
 release bars. Run 038 rebuilt that layout from a clean checkout of commit
 ``1f4433d``, made the ``first_beat`` ECO on it (section 15.4) and signed the
-ECO off, and its figures are recorded beside run 035's.
+ECO off, and its figures are recorded beside run 035's; the release run 039
+(release 1.2, commit ``6ed3010``) rebuilt it again and passed under the
+release bars.
 
 15.3 Sign-off
 ~~~~~~~~~~~~~
@@ -1341,7 +1343,8 @@ limits, modes, macros, crossings and power of the frozen one, the patched
 copy as its design, the patched RTL's netlist for the equivalence check, and
 a ``[frozen]`` table that holds the ports, pins, outline, clock tree and the
 place of every frozen cell to the frozen layout, but for the cells that the
-ECO removes. The steps are given in ``eco/README.rst``.
+ECO removes. The steps are given in ECOs on the Frozen Layout, section 2
+(in ``eco/``).
 
 The ECO below is the one made. It is part of the block as delivered, and the
 figures of section 15.2 marked with its run are those of its layout.

@@ -3,9 +3,9 @@
    README.rst : ECOs on the frozen layout
    ----------------------------------------------------------------------------
 
-=====================
-ECOs on frozen layout
-=====================
+=========================
+ECOs on the Frozen Layout
+=========================
 
 The RTL, testbench and layout scripts of the frozen design stay as they are,
 so that ``make finish`` rebuilds the frozen layout. A change after the freeze

@@ -31,7 +31,7 @@ wrap on a missing ``enc_last`` falls in a codeword that is discarded.
 ======
 
 The RTL is frozen and the block laid out, so the change is an ECO on a copy
-of the frozen final database (``eco/README.rst``). Synthesis of the patched
+of the frozen final database (ECOs on the Frozen Layout, section 2). Synthesis of the patched
 RTL gives a netlist that differs throughout (97,955 cells against the frozen
 98,617), so only the cone of the seven ``load_count_q`` registers is carried
 over. Three trials were made on the layout of the frozen flow, whose inputs

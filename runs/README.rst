@@ -55,6 +55,7 @@ Run  Subject                       Stage        WNS (ps)   TNS (ps)   Hold      
 036  release, clean clone          sign-off     +62.8      0          +8.1      11        0      17,787
 037  ECO first_beat, trials        sign-off     +62.8      0          +8.1      11        0      17,788
 038  make signoff of the ECO       sign-off     +62.8      0          +8.1      11        0      17,788
+039  release 1.2, clean clone      sign-off     +62.8      0          +8.1      11        0      17,788
 ===  ============================  ===========  =========  =========  ========  ========  =====  =============
 
 Run 004's overflow is from a probe of global routing without a clock tree,
@@ -84,7 +85,9 @@ slew, and run 035 rebuilt its trial B byte for byte and passed. Run 036,
 the release run, rebuilt run 035's layout byte for byte, and each of its
 figures equals run 035's. Runs 037 and 038 give sign-off's figures of the
 ECO on that layout, run 037 of its trial B and run 038 of the ECO as
-committed; their overflow is the frozen flow's.
+committed; their overflow is the frozen flow's. Run 039, the release run,
+rebuilt run 038's layouts byte for byte, and each of its figures equals run
+038's.
 
 The runs below were built from a clean checkout or an unchanged copy of one
 commit. The others ran on a working copy with the changes that their record
@@ -110,4 +113,5 @@ Run  Commit       Build
 035  ``3039074``  clean checkout, ``make signoff`` with ``--record``
 036  ``91e9f5a``  clean checkout, ``make signoff`` with ``--release``
 038  ``1f4433d``  clean checkout, ``make signoff`` with ``--record``
+039  ``6ed3010``  clean checkout, ``make signoff`` with ``--release``
 ===  ===========  ==================================================
